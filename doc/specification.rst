@@ -1,0 +1,236 @@
+Saumur-XBAR specification
+=========================
+
+Saumur-XBAR is the L1-to-L2 crossbar slice of a training GPU. It links the
+vector L1 caches of eight compute units (CU ports 0 to 7) to the four L2 channels
+of a shader engine (L2 channels 0 to 3), and the GPU carries 32 slices. It is the
+hybrid crossbar of *Leveraging Silicon-Photonic NoC for Designing Scalable GPUs*
+(section 4.3) built in wires: each L2 channel has one arbitrated request channel,
+which the eight ports share, and owns one broadcast response bus, which every CU
+port receives. The block is flat in ASAP7 at 1.0 GHz with 24 ``fakeram7_64x256``
+macros.
+
+What is seen at the ports and registers is given in the interface specification
+(*Saumur-XBAR interface*). This document gives the design behind it.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``NUM_PORTS``
+     - 8
+     - CU ports
+   * - ``NUM_CHANNELS``
+     - 4
+     - L2 channels
+   * - ``BEAT_BITS``
+     - 256
+     - beat width
+   * - ``NUM_SLOTS``
+     - 64
+     - reorder slots per CU port
+   * - ``QUEUE_BEATS``
+     - 128
+     - beats held in the macros of one request queue
+   * - ``INGRESS_DEPTH``
+     - 6
+     - entries of each CU ingress buffer
+   * - ``RSP_FIFO_DEPTH``
+     - 4
+     - entries of each L2 response buffer
+   * - ``QUEUE_STAGE_DEPTH``
+     - 2
+     - head staging entries of each request queue (1 to 3, sizing parameter)
+
+All are in the package ``xbar_pkg``. A request beat inside the block travels with
+its 11-bit side field in the L2 port's layout (kind, source port, slot), and a
+response beat with its 7-bit CU side field (slot, beat index).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - content
+   * - ``xbar_cu_ingress``
+     - 8
+     - input registers, ingress buffer, framing, registered ready, slot counter and outstanding count, granted-beat register
+   * - ``xbar_req_arbiter``
+     - 4
+     - round-robin arbiter over the eight ports, write lock, queue-space counter, registered one-hot select
+   * - ``xbar_req_mux``
+     - 4
+     - eight-way 267-bit AND-OR mux and its output register
+   * - ``xbar_req_queue``
+     - 4
+     - two macros, holding register, head staging, credit counter, L2 request output
+   * - ``xbar_rsp_ingress``
+     - 4
+     - L2 response input registers and buffer, registered ready
+   * - ``xbar_rsp_alloc``
+     - 1
+     - one four-way round-robin arbiter per CU port, and the four bus launch registers
+   * - ``xbar_rsp_select``
+     - 8
+     - four-way select of the buses for one CU port, and its register
+   * - ``xbar_rob``
+     - 8
+     - two macros, slot table, holding register, in-order release, three-entry output buffer
+   * - ``xbar_regs``
+     - 1
+     - register port handshake and crossing, registers and status read mux
+   * - ``xbar_sram``
+     - 24
+     - wrapper of ``fakeram7_64x256``
+   * - ``xbar_clock_gate``
+     - many
+     - wrapper of the library's integrated clock gate, with ``scan_en`` as test enable
+   * - ``xbar_sync``
+     - few
+     - two-stage synchronizer
+   * - ``xbar_reset_sync``
+     - 3
+     - reset synchronizer, asynchronous assertion, synchronous release
+
+Every register but the reset synchronizers uses a synchronized reset
+synchronously, since the library has no scan flip-flop with an asynchronous
+reset. Datapath registers have no reset. Each handshake output is its register
+ANDed with the inverse of its domain's synchronized reset, which asserts
+asynchronously.
+
+Request path
+------------
+
+Edges are counted from the edge that accepts a read control beat at the CU port
+(edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where the beat is
+   * - 0
+     - ingress input register
+   * - 1
+     - ingress buffer entry; its head fields are decoded for the arbiters
+   * - 2
+     - granted: the beat is in the port's granted-beat register, and the arbiter's one-hot select register names the port
+   * - 3
+     - request mux output register
+   * - 4
+     - queue output register, which drives the L2 port
+
+**Ingress.** Input registers capture ``valid``, ``data`` and ``side`` from the
+pins on every edge, with no enable. The buffer has ``INGRESS_DEPTH`` entries, each
+clocked through its own clock gate, and a head decoded into kind, channel and,
+for a write, whether its two data beats are in the buffer. ``cuN_req_ready`` is
+registered and is set when the buffer can take every beat that can still arrive
+before the next update: with O entries occupied after the edge and I beats in the
+input register, ready is high when O + I + 1 <= ``INGRESS_DEPTH``.
+
+The port offers its head to the arbiter of the head's channel when the head is a
+control beat, the port is enabled, and either it is a read and the port's
+outstanding count is below its slot limit, or it is a write and both data beats
+are in the buffer. A beat of kind 0 or 3 at a packet boundary is dropped as it
+leaves the input register, and counted.
+
+When the arbiter grants the head, the ingress moves it into the granted-beat
+register on the same edge and pops it. For a write, the two data beats follow on
+the next two edges. For a read, the port's slot counter fills the slot field and
+advances, the outstanding count rises, and a one-cycle pulse tells the port's
+reorder buffer. The reorder buffer pulses back when a slot is released.
+
+**Arbiter.** Each channel has one arbiter with a one-hot round-robin pointer. In
+each cycle it takes the eight ports' offers for its channel, masks them with the
+queue-space check (at least three free beats), and grants one port, starting
+after the port that was granted last. The grant goes to the ingress at once (to
+pop) and into the registered one-hot select. A granted write holds the select for
+three cycles and blocks other grants for that time. This loop, from the decoded
+heads and the space counter through the grant to the select and pointer
+registers, closes in one cycle and keeps 150 ps of setup slack at SS for the
+first ECO.
+
+The space counter holds the beats granted to the channel and not yet sent to L2.
+It rises by one for a granted read and by three for a granted write, and falls by
+one for each beat that the queue sends. Its limit is ``QUEUE_BEATS`` plus
+``QUEUE_STAGE_DEPTH``.
+
+**Mux.** The mux register captures the OR over the ports of the select bit ANDed
+with the port's granted-beat register, with a valid bit.
+
+**Queue.** The queue keeps the order of the beats it receives. Entries alternate
+between the two macros, even entries in one and odd in the other, at the entry
+number divided by two. A beat goes straight to staging only when the macros, the
+holding register and the macro reads in flight hold no older beat, and staging
+has room. Otherwise it is written into the macro of its entry. When that macro is
+being read in the same cycle, the beat waits one cycle in the holding register;
+the holding register writes first in the next cycle, and a read of the holding
+register's macro waits only while the holding register is full. A read of an
+entry still in the holding register takes it from there. Staging is read into
+the L2 output register, which sends one beat per cycle while the credit counter
+is above zero.
+
+Response path
+-------------
+
+Edges are counted from the edge that accepts a response beat at the L2 port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where the beat is
+   * - 0
+     - response input register
+   * - 1
+     - response buffer entry
+   * - 2
+     - bus launch register of its channel, with its destination port one-hot
+   * - 3
+     - select register of the destination port
+   * - 4
+     - head of the port's output buffer, which drives the CU port
+
+**Allocation.** For each CU port an arbiter chooses round robin among the channel
+heads addressed to it. A head is addressed to one port, so it gets at most one
+grant, and each granted head is launched on its channel's bus and popped. A bus
+therefore never stalls for a port, and each port's select receives at most one
+beat in a cycle.
+
+**Reorder buffer.** Beat 0 of every slot is kept in one macro and beat 1 in the
+other, both at the slot's address. The slot table holds, for each slot, whether
+it is outstanding and which beats have arrived. A beat to a slot that is not
+outstanding, or whose beat has already arrived, is dropped and counted. Release
+follows the slot order: the head slot's beat 0 and then beat 1 are read from the
+macros into the output buffer once they have arrived, and the slot is freed as
+beat 1 moves. A beat goes straight to the output buffer only when it is the next
+beat to release, no release read is in flight, and the buffer has room. An
+arriving beat whose macro is being read waits in a holding register, as in the
+queue. The output buffer has three entries; its head is the port's output
+register, and ``cuN_rsp_ready`` pops it in the same cycle.
+
+Register port
+-------------
+
+The register port inputs are registered in ``cfg_clk``. A request is forwarded
+to the ``clk`` domain as a level through a two-stage synchronizer, with the held
+address and data crossing as data qualified by it. The ``clk`` side performs the
+access on one edge, captures read data into a hold register and raises its
+acknowledge level, which returns through a two-stage synchronizer. ``cfg_ack``
+then rises with ``cfg_rdata`` taken from the hold register. The ``clk`` half of
+the handshake (request synchronizer, acknowledge and read-data hold) is reset by
+``cfg_rst_n`` synchronized into ``clk``.
+
+The ``cfg_clk`` side also receives ``rst_n`` through its own reset synchronizer.
+While that is asserted it forwards nothing. If it asserts after a request was
+forwarded and before ``cfg_ack`` rose, the returned acknowledge is discarded, the
+forwarded request is withdrawn, and the held access is forwarded again once the
+core reset has ended.

@@ -1,0 +1,22 @@
+module xbar_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1 <= '0;
+      q <= '0;
+    end else begin
+      stage1 <= d;
+      q <= stage1;
+    end
+  end
+
+endmodule
