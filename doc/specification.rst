@@ -83,7 +83,7 @@ Units
      - four-way select of the buses for one CU port, and its register
    * - ``xbar_rob``
      - 8
-     - two macros, slot table, holding register, in-order release, three-entry output buffer
+     - two macros, slot table, two-entry holding buffer, in-order release, three-entry output buffer
    * - ``xbar_regs``
      - 1
      - register port handshake and crossing, registers and status read mux
@@ -97,7 +97,7 @@ Units
      - few
      - two-stage synchronizer
    * - ``xbar_reset_sync``
-     - 3
+     - 4
      - reset synchronizer, asynchronous assertion, synchronous release
 
 Every register but the reset synchronizers uses a synchronized reset
@@ -133,8 +133,10 @@ pins on every edge, with no enable. The buffer has ``INGRESS_DEPTH`` entries, ea
 clocked through its own clock gate, and a head decoded into kind, channel and,
 for a write, whether its two data beats are in the buffer. ``cuN_req_ready`` is
 registered and is set when the buffer can take every beat that can still arrive
-before the next update: with O entries occupied after the edge and I beats in the
-input register, ready is high when O + I + 1 <= ``INGRESS_DEPTH``.
+before the next update. With O entries occupied after the edge, ready is high
+when O + R + 1 <= ``INGRESS_DEPTH``, where R is 1 if ready was high in the cycle
+that ends at the edge. The input register is taken as full whenever ready was
+high, because the valid pin feeds nothing before its register.
 
 The port offers its head to the arbiter of the head's channel when the head is a
 control beat, the port is enabled, and either it is a read and the port's
@@ -173,10 +175,26 @@ holding register and the macro reads in flight hold no older beat, and staging
 has room. Otherwise it is written into the macro of its entry. When that macro is
 being read in the same cycle, the beat waits one cycle in the holding register;
 the holding register writes first in the next cycle, and a read of the holding
-register's macro waits only while the holding register is full. A read of an
-entry still in the holding register takes it from there. Staging is read into
-the L2 output register, which sends one beat per cycle while the credit counter
-is above zero.
+register's macro waits only while the holding register is full. The holding
+register always holds the newest entry and empties in the next cycle, so the
+read pointer never reaches it while it is full. Staging is read into the L2
+output register, which sends one beat per cycle while the credit counter is above
+zero. When staging is empty, a beat goes straight into the output register, which
+gives the latency of four cycles.
+
+The macros are as wide as the beat, so the 11-bit side field of each entry is kept
+in a small register bank beside them, one clock gate per entry. A read captures
+the side field on the read edge, because a new beat can reuse the entry on the
+next edge when the queue is full.
+
+A staging depth of one cannot sustain one beat per cycle from the macros, since a
+macro read takes one cycle to return and a single entry then alternates between
+waiting and sending (0.5 beat per cycle in a unit test). Depths of two and three
+sustain one beat per cycle.
+
+The credit, empty and staging-room flags and the arbiter's space check are
+registered one edge ahead to shorten paths. The space counter therefore sees a
+sent beat one edge late, which only errs on the safe side.
 
 Response path
 -------------
@@ -212,10 +230,23 @@ outstanding, or whose beat has already arrived, is dropped and counted. Release
 follows the slot order: the head slot's beat 0 and then beat 1 are read from the
 macros into the output buffer once they have arrived, and the slot is freed as
 beat 1 moves. A beat goes straight to the output buffer only when it is the next
-beat to release, no release read is in flight, and the buffer has room. An
-arriving beat whose macro is being read waits in a holding register, as in the
-queue. The output buffer has three entries; its head is the port's output
-register, and ``cuN_rsp_ready`` pops it in the same cycle.
+beat to release, no release read is in flight, and the buffer has room.
+
+Arrivals and release reads share the two single-port macros, and at one beat per
+cycle each way every macro is busy in every cycle. An arriving beat whose macro
+is being read therefore waits in a holding buffer of two entries, which writes
+its oldest entry in the next cycle in which that macro is free. A release read
+goes before a waiting holding write, and yields only when both entries wait on
+its macro and another arrival for that macro comes in. A release of a beat still
+in the holding buffer waits for it to be written. With one holding register and
+holding writes first, a policy model of the unit gave 0.84 beat per cycle with
+four channels answering one port, against 1.00 with the two entries and reads
+first.
+
+The slot table entry is cleared on the edge at which the release of beat 1 is
+decided, and the release pulse to the ingress follows on the edge at which beat 1
+enters the output buffer. The output buffer has three entries; its head is the
+port's output register, and ``cuN_rsp_ready`` pops it in the same cycle.
 
 Register port
 -------------
@@ -234,3 +265,26 @@ While that is asserted it forwards nothing. If it asserts after a request was
 forwarded and before ``cfg_ack`` rose, the returned acknowledge is discarded, the
 forwarded request is withdrawn, and the held access is forwarded again once the
 core reset has ended.
+
+Changes planned after netlist freeze
+------------------------------------
+
+Two functional changes follow netlist freeze and are made as ECOs on the frozen
+database. Their rules are fixed here so that the base leaves room for them.
+
+**Read-before-write priority.** Each arbiter grants waiting reads before writes,
+unless a write has lost four arbitrations in a row. Each CU port keeps one
+three-bit loss count (24 flip-flops in all). It rises by one in every cycle in
+which the port's head is a complete write offered to a channel and that channel
+grants another port, and it is cleared when the port's write is granted. While
+the count of any port offering a write to a channel is four, that channel's
+arbiter grants round robin over all its requesters. Otherwise it grants round
+robin among the reads, and among the writes only when no read is offered. A write
+then loses at most four times in a row, and reads are never shut out for more
+than one write grant per waiting writer. The logic sits in the arbiter loop,
+which keeps 150 ps of setup slack at SS in the base for it.
+
+**Unexpected response flag.** Each CU port gets a sticky flag, set when a
+response beat for that port is dropped, whether its slot is not outstanding or
+that beat has already arrived. The eight flags are read at the reserved register
+address 0x01 and cleared by writing ones to them.
