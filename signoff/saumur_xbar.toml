@@ -1,0 +1,57 @@
+include = "signoff/saumur_xbar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/saumur_xbar.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/saumur_xbar_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/saumur_xbar_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside resets, each released through a two-stage reset synchronizer in every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains and have no bypass, so shift reaches them as in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.forward"]
+reason = "register port request, a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+reason = "register port acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_write_in", "u_regs.cfg_addr_in", "u_regs.cfg_wdata_in"]
+reason = "held access, stable while the request is forwarded, loaded in clk only by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+reason = "read data, loaded before the acknowledge rises and taken in cfg_clk only by the synchronized acknowledge"
