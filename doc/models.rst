@@ -1,0 +1,221 @@
+Protocol models
+===============
+
+Two Murphi models check the request and response protocol of Saumur-XBAR before
+its RTL. The message model follows packets and response beats through the
+ingress, arbiters, request queues, L2 and reorder buffers, one event at a time.
+The pipeline model follows the request queue and the reorder buffer cycle by
+cycle, with their macros, holding register, reads in flight, staging and output
+buffer. Both are run by ``make model`` with rumur, outside CI, and each run must
+end within five minutes.
+
+Message model
+-------------
+
+Every rule is one event: a CU sends a read, a write (control beat and two data
+beats) or a stray data beat, an arbiter grants, a granted write moves a data beat,
+a queue sends a beat against a credit, the L2 frees an input entry and returns its
+credit, the L2 returns a response beat of any read it holds, the L2 repeats a beat,
+a reorder buffer releases a beat to its CU, and the register port toggles an
+enable or writes a slot limit. The first ECO's arbiter is selected by the
+constant ``ECO``, and ``make model`` runs the model with it set and cleared.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - CU ports, L2 channels
+     - 2, 2
+     - 8, 4
+   * - reorder slots per port
+     - 2 (port 0 limit 1 or 2, port 1 limit 1)
+     - 64
+   * - queue space limit (beats)
+     - 4
+     - 130
+   * - L2 input buffer (credits)
+     - 1
+     - up to 255
+
+The message model checks the following. Each error names the rule that the
+state did not expect.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - a slot is reserved only when it is free, the L2 never holds two reads for one slot, and the outstanding count equals the slots marked outstanding
+   * - unexpected message
+     - a genuine response beat must find its slot outstanding and its beat missing, a repeated or stale beat must be dropped, and the ingress framing must drop a stray data beat
+   * - data
+     - each beat released to the CU carries the slot and beat index that the L2 returned, and a beat stored in a slot belongs to it
+   * - order
+     - the CU sees its reads in request order, beat 0 then beat 1, and the L2 sees the three beats of a write together and in order
+   * - space and credits
+     - the queue holds at most its limit, and a beat is sent only against a credit
+   * - deadlock
+     - in every state either some rule can move a beat or the block is idle, where a packet held by a disabled port counts as idle
+   * - starvation
+     - a complete write offered at a port head loses at most 4 arbitrations with the ECO, and at most 1 (the other port) without it
+
+The model leaves out the following, to finish within the time limit:
+
+- the ingress holds one packet, so its depth and head-of-line blocking are not modelled
+- only port 0 reads from channel 1, and only channel 0 takes writes
+- the response path is collapsed, so a beat returned by the L2 reaches the slot table at once, and the response buffers, allocation and buses are not modelled
+- the output buffer and CU back-pressure are left to the pipeline model
+- the L2 sends beat 0 of a read before its beat 1, as the interface specification states, but answers reads in any order
+- resets and the register port handshake are not modelled
+- order between the packets of one port on one channel follows from the FIFOs and is not checked separately
+
+Rumur's liveness check was tried and proved about 1,000 states a second against
+about 4,000,000 states, so the model uses the deadlock invariant and the
+bounded-wait assertion instead.
+
+Pipeline model
+--------------
+
+One rule is one clock cycle of one unit, with the inputs of that cycle as rule
+parameters. The constant ``CHECK_QUEUE`` selects the request queue or the reorder
+buffer, and ``make model`` runs both.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - design
+   * - queue entries in the two macros
+     - 6
+     - 128
+   * - head staging entries
+     - 2
+     - ``QUEUE_STAGE_DEPTH`` (2)
+   * - reorder slots
+     - 4
+     - 64
+   * - output buffer entries
+     - 3
+     - 3
+   * - macro read latency
+     - 1 cycle
+     - 1 cycle
+
+In each queue cycle the head of staging is sent when the credit counter is above
+zero, a read issued in the previous cycle lands in staging, the holding register
+writes its macro, a read of the oldest stored entry is issued if staging will
+have room, and the incoming beat then bypasses into staging, goes to its macro, or
+waits in the holding register if its macro is busy. The reorder buffer cycle is
+the same with the output buffer in place of staging, the beat index in place of
+the macro choice, and the release pointer (slot, beat) in place of the read
+pointer. Beats carry a sequence number, and each unit checks that its output is
+in order with no beat lost or repeated, that staging, the output buffer and the
+macros never overflow, and that no undefined entry is ever read, which catches a
+read of a macro entry that has not yet been written.
+
+The throughput check counts consecutive cycles of full load. For the queue that
+is an input beat and a returned credit in every cycle, and after 2 such cycles a
+cycle in which the queue holds a credit and sends nothing is an error. For the
+reorder buffer it is the oldest missing beat arriving and ``cuN_rsp_ready`` high
+in every cycle, and after 7 such cycles a cycle with no beat presented is an
+error. The arrivals that do not follow the release order are checked for order
+and loss but not for rate.
+
+The model leaves out the arbiter, mux and space counter (the queue takes a beat
+whenever it holds fewer than its entries plus staging), keeps at most 3 credits,
+and gives the reorder buffer only genuine beats, since dropping is checked by the
+message model.
+
+Decisions
+---------
+
+The models needed the following rules where the specification was silent or open:
+
+- the head of staging is the queue output register, so a bypassing read reaches the L2 port at edge 4
+- a slot is freed when its beat 1 enters the output buffer, whether from a macro read or by bypass, and not when the read is issued
+- the arrived bits of a slot stay set until the slot is freed, so a repeat of a beat 0 that has already been released is still dropped
+- a repeated beat is dropped only while its slot is free or holds that beat, and a repeat that arrives after the slot has been given to a new read is taken as that read's beat, so the L2 must never send a beat twice
+- the first ECO counts a loss only while the write is offered (port enabled and all three beats in), keeps one count per CU port that saturates at 4 and is cleared when that port's write is granted, and uses plain round robin over every requester while any count for the channel is at 4
+
+With eight ports the ECO bound is 4 losses plus at most 7 round-robin grants, so
+a complete write is granted within 12 grants of reaching its port head.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time (4 threads)
+     - result
+   * - message model, ECO
+     - 6,668,896
+     - 144 s
+     - no error
+   * - message model, base
+     - 4,962,112
+     - 135 s
+     - no error
+   * - pipeline model, queue
+     - 5,764
+     - under 1 s
+     - no error
+   * - pipeline model, reorder buffer
+     - 49,392
+     - 1 s
+     - no error
+
+Each check was seen to fail on a deliberately broken copy of the model, which is
+not kept. The counterexample of each is covered by a bench test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken rule
+     - model output
+     - bench test
+   * - one shared loss count per channel instead of one per port
+     - ``Assertion failed: write waited past its bound`` (903,261 states)
+     - ``+test=credits``
+   * - arbiter grants while a write holds the channel
+     - ``invariant "queue space never exceeded" failed``
+     - ``+test=backpressure``
+   * - read offered without the slot limit check
+     - ``slot reserved while still outstanding``
+     - ``+test=config``
+   * - slot table drops only beats to free slots
+     - ``faulty beat accepted``
+     - ``+test=errors``
+   * - arbiter needs five free beats in a four-beat queue
+     - ``invariant "no deadlock: a rule can move a beat or the block is idle" failed``
+     - ``+test=workload``
+   * - queue bypass ignores a read in flight
+     - ``staging overflow``
+     - ``+test=credits``
+   * - reorder buffer bypass ignores a read in flight
+     - ``output buffer overflow``
+     - ``+test=stream``
+   * - one head staging entry
+     - ``request queue lost a cycle under full load``
+     - ``+test=workload``
+   * - reorder buffer checked after 6 cycles of full load
+     - ``reorder buffer lost a cycle under full load``
+     - ``+test=stream``
+
+The last row is a finding about the design, not a broken rule. When release runs
+behind arrival, the holding register can write the macro that the next release
+read needs, the read waits one cycle, and the output buffer runs empty once. In
+the model this happened only within the first 7 cycles of full load, and never
+after, so the reorder buffer sustains one beat per cycle once the release has
+caught up. The stream test must measure its rate after such a start.
+
+The shared loss count failed with a port 0 write granted ahead of a waiting
+port 1 write, which cleared the count, followed by four reads from port 0, so the
+port 1 write lost five arbitrations. The first ECO therefore needs one 3-bit
+count per CU port (24 flip-flops), not one per arbiter.
