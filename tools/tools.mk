@@ -62,3 +62,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  "report_json: report.json" \
 	  > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -n 3 equiv.log; exit $$status
+
+# simulation
+SIM_THREADS = 4
+SIM_RTL = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -f
+SIM_GATE = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f
