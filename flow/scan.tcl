@@ -137,18 +137,25 @@ proc stitch_scan_chains {chain_file} {
     error "scan flops in unexpected clock domains: [dict keys $domains]"
   }
 
-  # cfg_clk gets the last chain, clk the rest in equal parts
-  set chains {}
+  # sixteen chains within one flop of each other
+  # The last chain carries the end of the clk flops, then a lockup latch, then every cfg_clk flop.
   set core_flops [lsort -integer -index 0 [dict get $domains clk]]
-  set core_chains [expr {$scan_chain_count - 1}]
-  set total [llength $core_flops]
+  set register_flops [lsort -integer -index 0 [dict get $domains cfg_clk]]
+  set total [expr {[llength $core_flops] + [llength $register_flops]}]
+  set chains {}
   set start 0
-  for {set k 0} {$k < $core_chains} {incr k} {
-    set end [expr {($k + 1) * $total / $core_chains}]
-    lappend chains [list clk [lrange $core_flops $start [expr {$end - 1}]]]
+  for {set k 0} {$k < $scan_chain_count} {incr k} {
+    set end [expr {($k + 1) * $total / $scan_chain_count}]
+    if {$k < $scan_chain_count - 1} {
+      lappend chains [list clk [lrange $core_flops $start [expr {$end - 1}]]]
+    } else {
+      lappend chains [list clk [concat [lrange $core_flops $start end] [list lockup] $register_flops]]
+    }
     set start $end
   }
-  lappend chains [list cfg_clk [lsort -integer -index 0 [dict get $domains cfg_clk]]]
+  if {[llength [lindex $chains end 1]] - 1 - [llength $register_flops] < 1} {
+    error "too few clk flops to lead the mixed chain"
+  }
 
   # stitch scan_in[k] through chain k to scan_out[k]
   set list_file [open $chain_file w]
@@ -162,7 +169,27 @@ proc stitch_scan_chains {chain_file} {
       [$block findBTerm "scan_in\[$k\]"] connect $previous
     }
     set position 0
+    set last_inst ""
     foreach entry $flops {
+      if {$entry eq "lockup"} {
+        # lockup latch
+        # It is open while clk is low, so the cfg_clk flop after it samples data that clk launched half a cycle before.
+        set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+        if {$latch_master eq "NULL"} {
+          error "no DLLx1_ASAP7_75t_L master for the lockup latch"
+        }
+        set latch [odb::dbInst_create $block $latch_master scan_lockup_$k]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+        lassign [$last_inst getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        set previous [odb::dbNet_create $block "scan_lockup_${k}_q"]
+        [$latch findITerm Q] connect $previous
+        $latch setDoNotTouch 1
+        puts $list_file "$k $position lockup [$latch getName]"
+        continue
+      }
       set inst [lindex $entry 1]
       [$inst findITerm SI] connect $previous
       set qn [$inst findITerm QN]
@@ -171,7 +198,9 @@ proc stitch_scan_chains {chain_file} {
         set previous [odb::dbNet_create $block "scan_chain_${k}_$position"]
         $qn connect $previous
       }
-      puts $list_file "$k $position $clock [string map {\\ {}} [$inst getName]]"
+      set flop_clock [scan_clock_root [[$inst findITerm CLK] getNet]]
+      puts $list_file "$k $position $flop_clock [string map {\\ {}} [$inst getName]]"
+      set last_inst $inst
       incr position
     }
 

@@ -298,6 +298,8 @@ proc next_stage {net} {
       set cell [[$inst getMaster] getName]
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[string match DLL* $cell] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found [list latch $inst]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -318,6 +320,8 @@ for {set k 0} {$k < 16} {incr k} {
   set domains {}
   set length 0
   set ended 0
+  set latches 0
+  set segment_clock ""
   while {$net ne "NULL" && $length <= 100000} {
     set stages [next_stage $net]
     if {[llength $stages] != 1} {
@@ -332,16 +336,25 @@ for {set k 0} {$k < 16} {incr k} {
       set ended 1
       break
     }
-    dict set domains [clock_root [[$item findITerm CLK] getNet]] 1
+    if {$kind eq "latch"} {
+      # a clock change is allowed only behind a lockup latch
+      incr latches
+      set segment_clock ""
+      set net [[$item findITerm Q] getNet]
+      continue
+    }
+    set flop_clock [clock_root [[$item findITerm CLK] getNet]]
+    if {$segment_clock ne "" && $flop_clock ne $segment_clock} {
+      lappend chain_faults "chain $k changes from $segment_clock to $flop_clock without a lockup latch"
+    }
+    set segment_clock $flop_clock
+    dict set domains $flop_clock 1
     incr length
     set net [[$item findITerm QN] getNet]
   }
   if {$ended} {
-    dict lappend chain_lengths [lindex [dict keys $domains] 0] $length
+    lappend chain_lengths $length
     incr on_chain $length
-  }
-  if {[llength [dict keys $domains]] != 1} {
-    lappend chain_faults "chain $k spans clocks [dict keys $domains]"
   }
 }
 set scan_flops 0
@@ -353,15 +366,12 @@ foreach inst [$block getInsts] {
 if {$on_chain != $scan_flops} {
   lappend chain_faults "$on_chain of $scan_flops scan flops are on chains"
 }
-set balance {}
-dict for {clock lengths} $chain_lengths {
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  if {$spread > 1} {
-    lappend chain_faults "$clock chains differ by $spread flops"
-  }
-  lappend balance "$clock [llength $lengths] chains of [lsort -unique -integer $lengths]"
+set spread [expr {[llength $chain_lengths] ? [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] : 0}]
+if {$spread > 1} {
+  lappend chain_faults "chains differ by $spread flops"
 }
-report scan_chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [join $chain_faults {; }] : [join $balance {, }]}]
+set balance "[llength $chain_lengths] chains of [lsort -unique -integer $chain_lengths] flops"
+report scan_chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [join $chain_faults {; }] : $balance}]
 
 if {$failures > 0} {
   puts "$failures floorplan checks failed"

@@ -6,7 +6,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # functional mode
 # scan_en is held low, so scan flops take their functional data and clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets flow_scan_free to leave it open, so that repair also sees the shift paths.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_load 10 [all_outputs]
@@ -61,12 +64,15 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # rst_n and cfg_rst_n assert asynchronously and reach only the clear pins of the reset synchronizers.
 # One core clock period bounds their skew across the synchronizers, and removal is not checked.
 set reset_ports [get_ports {rst_n cfg_rst_n}]
+# bound on the reset pins, one core clock period
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# no removal check, since release is synchronized
 set_false_path -hold -from $reset_ports
 
 # register port request into clk
 # forward is a level taken by a two-stage synchronizer. The bound keeps its delay within one clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.forward*] -to [get_cells u_regs.u_request_sync.stage1*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.forward*] -to [get_cells u_regs.u_request_sync.stage1*]
 
 # held access into clk
@@ -74,16 +80,32 @@ set_false_path -hold -from [get_cells u_regs.forward*] -to [get_cells u_regs.u_r
 # and are loaded two clk edges after the synchronizer first sees the request.
 set held_access [get_cells {u_regs.cfg_write_in* u_regs.cfg_addr_in* u_regs.cfg_wdata_in*}]
 set access_registers [get_cells {u_regs.access_write* u_regs.access_addr* u_regs.access_wdata*}]
+# bound of one clk period on this crossing
 set_max_delay 1000 -ignore_clock_latency -from $held_access -to $access_registers
+# no hold check on this crossing
 set_false_path -hold -from $held_access -to $access_registers
 
 # acknowledge into cfg_clk
 # core_ack is a level taken by a two-stage synchronizer in cfg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
 
 # read data into cfg_clk
 # read_hold is loaded on the clk edge that raises core_ack, and cfg_rdata takes it only once the
 # synchronized acknowledge is high.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.cfg_rdata*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.cfg_rdata*]
+
+# scan lockup into cfg_clk
+# The lockup latch exists once the chains are stitched. It feeds only the scan input of the first
+# cfg_clk flop of the last chain, which takes it only in shift, but that input is timed in this mode
+# too, so the path keeps a bound like the other crossings.
+set scan_lockup [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockup] > 0} {
+  # bound on the lockup latch output
+  set_max_delay 1000 -ignore_clock_latency -from $scan_lockup
+  # no hold check on this crossing
+  set_false_path -hold -from $scan_lockup
+}

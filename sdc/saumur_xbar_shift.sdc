@@ -44,27 +44,34 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 # rst_n and cfg_rst_n assert asynchronously and reach only the clear pins of the reset synchronizers,
 # which stay out of the chains. The bound keeps their skew within 1000 ps, and removal is not checked.
 set reset_ports [get_ports {rst_n cfg_rst_n}]
+# bound on the reset pins, one core clock period
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# no removal check, since release is synchronized
 set_false_path -hold -from $reset_ports
 
 # register port request into clk
 # The synchronizers stay out of the chains, so forward still reaches the first stage in this mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.forward*] -to [get_cells u_regs.u_request_sync.stage1*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.forward*] -to [get_cells u_regs.u_request_sync.stage1*]
 
 # held access into clk
 # The registered write, address and data are stable from before forward rises until after the access.
 set held_access [get_cells {u_regs.cfg_write_in* u_regs.cfg_addr_in* u_regs.cfg_wdata_in*}]
 set access_registers [get_cells {u_regs.access_write* u_regs.access_addr* u_regs.access_wdata*}]
+# bound of one clk period on this crossing
 set_max_delay 1000 -ignore_clock_latency -from $held_access -to $access_registers
+# no hold check on this crossing
 set_false_path -hold -from $held_access -to $access_registers
 
 # acknowledge into cfg_clk
 # core_ack is a level taken by a two-stage synchronizer in cfg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.core_ack*] -to [get_cells u_regs.u_ack_sync.stage1*]
 
 # read data into cfg_clk
 # cfg_rdata takes read_hold only once the synchronized acknowledge is high.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.cfg_rdata*]
+# no hold check on this crossing
 set_false_path -hold -from [get_cells u_regs.read_hold*] -to [get_cells u_regs.cfg_rdata*]

@@ -14,6 +14,14 @@ sdc = ["sdc/saumur_xbar_func.sdc"]
 name = "shift"
 sdc = ["sdc/saumur_xbar_shift.sdc"]
 
+# The limits give the scan ports a budget in shift only. In func they stay timed, with the budget of
+# the CU ports, because the scan flops' scan inputs are timed in every mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
@@ -55,3 +63,8 @@ reason = "held access, stable while the request is forwarded, loaded in clk only
 scheme = "qualified"
 from = ["u_regs.read_hold"]
 reason = "read data, loaded before the acknowledge rises and taken in cfg_clk only by the synchronized acknowledge"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch between the clk and cfg_clk parts of the last scan chain, so that all sixteen chains stay within one flip-flop of each other"
