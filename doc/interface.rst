@@ -35,8 +35,9 @@ Clocks and resets
 
 Each reset is released inside the block through a two-stage synchronizer of its
 own domain, so the logic leaves reset on the second rising edge of its clock
-after the pin rises. The first transfer that a port can accept is on the edge
-after its handshake output (``cuN_req_ready``, ``l2cM_rsp_ready``) first rises.
+after the pin rises. ``cuN_req_ready`` and ``l2cM_rsp_ready`` then rise on the
+next edge, so a beat offered from the release of ``rst_n`` is accepted within
+three ``clk`` edges of it.
 
 Handshake outputs fall as soon as their domain's reset asserts, without waiting
 for a clock edge: ``cuN_req_ready``, ``cuN_rsp_valid``, ``l2cM_req_valid`` and
@@ -72,8 +73,8 @@ CU request port
 
 A beat is accepted on each rising edge at which ``cuN_req_valid`` and
 ``cuN_req_ready`` are both high. ``cuN_req_ready`` is driven from a register, and
-the CU may hold ``cuN_req_valid`` high without waiting for it. Data and side
-bits are ignored when valid is low.
+the CU may hold ``cuN_req_valid`` high without waiting for it, or lower it again
+before the beat is taken. Data and side bits are ignored when valid is low.
 
 .. list-table:: Beat kinds
    :header-rows: 1
@@ -308,7 +309,7 @@ single ``clk`` edge before ``cfg_ack`` rises. Every address is acknowledged.
      - ``SLOT_LIMIT_N``
      - read, write
      - 64
-     - bits 6:0, reads outstanding at port N at most; a write of 0 or above 64 is ignored
+     - bits 6:0, reads outstanding at port N at most; a write whose 32-bit value is 0 or above 64 is ignored
    * - 0x10 + N
      - ``OUTSTANDING_N``
      - read

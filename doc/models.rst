@@ -5,7 +5,7 @@ Two Murphi models check the request and response protocol of Saumur-XBAR before
 its RTL. The message model follows packets and response beats through the
 ingress, arbiters, request queues, L2 and reorder buffers, one event at a time.
 The pipeline model follows the request queue and the reorder buffer cycle by
-cycle, with their macros, holding register, reads in flight, staging and output
+cycle, with their macros, holding storage, reads in flight, staging and output
 buffer. Both are run by ``make model`` with rumur, outside CI, and each run must
 end within five minutes.
 
@@ -98,6 +98,9 @@ buffer, and ``make model`` runs both.
    * - reorder slots
      - 4
      - 64
+   * - reorder buffer holding entries
+     - 2
+     - 2
    * - output buffer entries
      - 3
      - 3
@@ -109,26 +112,49 @@ In each queue cycle the head of staging is sent when the credit counter is above
 zero, a read issued in the previous cycle lands in staging, the holding register
 writes its macro, a read of the oldest stored entry is issued if staging will
 have room, and the incoming beat then bypasses into staging, goes to its macro, or
-waits in the holding register if its macro is busy. The reorder buffer cycle is
-the same with the output buffer in place of staging, the beat index in place of
-the macro choice, and the release pointer (slot, beat) in place of the read
-pointer. Beats carry a sequence number, and each unit checks that its output is
-in order with no beat lost or repeated, that staging, the output buffer and the
-macros never overflow, and that no undefined entry is ever read, which catches a
-read of a macro entry that has not yet been written.
+waits in the holding register if its macro is busy.
+
+The reorder buffer cycle follows the unit as built. All choices are made from the
+state at the start of the cycle. The release read of the head beat goes when the
+beat has arrived, is not in the holding buffer, and the output buffer has room,
+counting the entries and a read landing in this cycle but not the pop by
+``cuN_rsp_ready``. The read yields only when both holding entries wait on its
+macro and an arrival for that macro comes in. Each macro not being read then
+takes the oldest holding entry that waits on it. The arriving beat goes to the
+output buffer directly when it is the head beat, no read is landing and there is
+room, and otherwise to its macro if that macro is free, or else to the holding
+buffer. The slot table entry is cleared when the release of beat 1 is decided,
+and the release pulse is seen in the cycle after beat 1 enters the output buffer.
+The ingress is modelled by its outstanding count, which falls with the pulse, and
+a read is granted only while the count is below the number of slots.
+
+Beats carry a sequence number, and each unit checks that its output is in order
+with no beat lost or repeated, that staging, the output buffer, the holding
+buffer and the macros never overflow, that a slot is never reserved while it is
+still outstanding, and that no undefined entry is ever read, which catches a read
+of a macro entry that has not yet been written. Every macro access in both units
+asserts that the macro has not been used in that cycle, so a single-port macro
+takes at most one read or one write per cycle.
 
 The throughput check counts consecutive cycles of full load. For the queue that
 is an input beat and a returned credit in every cycle, and after 2 such cycles a
 cycle in which the queue holds a credit and sends nothing is an error. For the
-reorder buffer it is the oldest missing beat arriving and ``cuN_rsp_ready`` high
-in every cycle, and after 7 such cycles a cycle with no beat presented is an
-error. The arrivals that do not follow the release order are checked for order
-and loss but not for rate.
+reorder buffer it is an accepted arrival in every cycle, in any order the L2 may
+give, with ``cuN_rsp_ready`` high. A cycle in which the CU sees no beat is then
+an error if the beat it expects next arrived at least 3 cycles earlier, which is
+the time a beat needs to be written, read and land. Two bubbles of the design
+are excepted, and are described under Results: the cycle in which a read lands
+that was issued one cycle late, either after a direct release or after the head
+beat waited for its holding write. The check is applied from the first cycle
+(``ROB_WARMUP`` is 0).
 
 The model leaves out the arbiter, mux and space counter (the queue takes a beat
 whenever it holds fewer than its entries plus staging), keeps at most 3 credits,
 and gives the reorder buffer only genuine beats, since dropping is checked by the
-message model.
+message model. The holding buffer is kept as a list in arrival order, which
+behaves as the two entries with their age bit. A granted read marks its slot
+outstanding one cycle earlier than the design does, which only errs on the safe
+side.
 
 Decisions
 ---------
@@ -136,7 +162,7 @@ Decisions
 The models needed the following rules where the specification was silent or open:
 
 - the head of staging is the queue output register, so a bypassing read reaches the L2 port at edge 4
-- a slot is freed when its beat 1 enters the output buffer, whether from a macro read or by bypass, and not when the read is issued
+- the slot table entry is cleared when the release of beat 1 is decided, and the outstanding count at the ingress falls only with the release pulse after beat 1 has entered the output buffer, so a slot is never reused while its beat 1 is in flight
 - the arrived bits of a slot stay set until the slot is freed, so a repeat of a beat 0 that has already been released is still dropped
 - a repeated beat is dropped only while its slot is free or holds that beat, and a repeat that arrives after the slot has been given to a new read is taken as that read's beat, so the L2 must never send a beat twice
 - the first ECO counts a loss only while the write is offered (port enabled and all three beats in), keeps one count per CU port that saturates at 4 and is cleared when that port's write is granted, and uses plain round robin over every requester while any count for the channel is at 4
@@ -156,23 +182,25 @@ Results
      - result
    * - message model, ECO
      - 6,668,896
-     - 144 s
+     - 141 s
      - no error
    * - message model, base
      - 4,962,112
-     - 135 s
+     - 110 s
      - no error
    * - pipeline model, queue
      - 5,764
      - under 1 s
      - no error
    * - pipeline model, reorder buffer
-     - 49,392
-     - 1 s
+     - 327,896
+     - 17 s
      - no error
 
+The whole ``make model`` run took 4 min 53 s, including compilation.
+
 Each check was seen to fail on a deliberately broken copy of the model, which is
-not kept. The counterexample of each is covered by a bench test.
+not kept. A bench test that covers the counterexample is named where one exists.
 
 .. list-table::
    :header-rows: 1
@@ -204,16 +232,53 @@ not kept. The counterexample of each is covered by a bench test.
    * - one head staging entry
      - ``request queue lost a cycle under full load``
      - ``+test=workload``
-   * - reorder buffer checked after 6 cycles of full load
+   * - one holding register with holding writes first, checked after 6 cycles of in-order full load
      - ``reorder buffer lost a cycle under full load``
      - ``+test=stream``
+   * - queue writes an incoming beat to a macro that is being read
+     - ``Assertion failed: single-port macro used twice in one cycle`` (97 states)
+     - none
+   * - reorder buffer holding write ignores the release read
+     - ``Assertion failed: single-port macro used twice in one cycle`` (15,500 states)
+     - none
+   * - one holding entry and no yield of the release read
+     - ``holding buffer overflow`` (16,942 states)
+     - none
+   * - throughput check with neither exception, after 30 cycles of full load
+     - ``reorder buffer lost a cycle under full load`` (537,839 states)
+     - none
+   * - throughput check without the holding-wait exception, after 30 cycles of full load
+     - ``reorder buffer lost a cycle under full load`` (573,397 states)
+     - none
 
-The last row is a finding about the design, not a broken rule. When release runs
-behind arrival, the holding register can write the macro that the next release
-read needs, the read waits one cycle, and the output buffer runs empty once. In
-the model this happened only within the first 7 cycles of full load, and never
-after, so the reorder buffer sustains one beat per cycle once the release has
-caught up. The stream test must measure its rate after such a start.
+The row for one holding register was found on the earlier model, before the
+holding buffer had two entries and reads went first.
+
+The last two rows are findings about the design, not broken rules, and they are
+why one beat per cycle never holds for every arrival order. Both appear after 30
+cycles of full load as well as after 7, so no warm-up removes them. Each costs
+one cycle and can recur whenever the L2 returns beats out of release order.
+
+- Direct release. The release waits on beat 1 of slot 3 while beat 0 of slot 0
+  has already been written to its macro. Beat 1 of slot 3 arrives and goes
+  directly to the output buffer. Beat 0 of slot 0 is read in the next cycle and
+  lands one cycle later, so the CU sees no beat in that cycle although the beat
+  arrived 3 cycles before.
+- Holding wait. Beat 0 of slot 3 is in the holding buffer. Beat 0 of slot 2
+  arrives while beat 1 of slot 1 is read from macro 1 and the holding write of
+  slot 3 takes macro 0, so it is held as well. In the next cycle beat 0 of slot 2
+  is the head and waits for its holding write, so its read goes one cycle late
+  and the output buffer runs empty once.
+
+With these two bubbles excepted, the reorder buffer loses no cycle even with no
+warm-up: every other empty cycle has the expected beat missing or arrived within
+the last 2 cycles. A read of the head beat from the holding buffer, as the
+request queue does, would remove the second bubble. The first needs a read of
+the beat after a directly released one in the same cycle.
+
+The yield of the release read never takes effect in the model. A copy that raises
+an error where the read would yield passes with the same 327,896 states, and so
+does a copy without the yield.
 
 The shared loss count failed with a port 0 write granted ahead of a waiting
 port 1 write, which cleared the count, followed by four reads from port 0, so the

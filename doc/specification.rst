@@ -243,6 +243,14 @@ holding writes first, a policy model of the unit gave 0.84 beat per cycle with
 four channels answering one port, against 1.00 with the two entries and reads
 first.
 
+Release still loses one cycle in two cases that the pipeline model found with
+beats arriving out of order, and the output buffer then runs empty once. In the
+first, a beat goes straight to the output buffer while the beat after it waits in
+a macro, so the read of that beat lands one cycle late. In the second, the head
+beat waits in the holding buffer for its write. Both need a backlog in the
+macros and cost one cycle each, so the port still moves 999 beats per 1,000
+cycles with four channels answering it (testbench run ``backpressure``).
+
 The slot table entry is cleared on the edge at which the release of beat 1 is
 decided, and the release pulse to the ingress follows on the edge at which beat 1
 enters the output buffer. The output buffer has three entries; its head is the
@@ -265,6 +273,79 @@ While that is asserted it forwards nothing. If it asserts after a request was
 forwarded and before ``cfg_ack`` rose, the returned acknowledge is discarded, the
 forwarded request is withdrawn, and the held access is forwarded again once the
 core reset has ended.
+
+Floorplan
+---------
+
+The block is flat. Macros obstruct M1 to M4, so M6 is the only horizontal layer
+over them and M5 and M7 the vertical ones, and signal routing ends at M7. The
+floorplan follows the data flow: request wires run from the CU pins on the west
+and east edges to the centre and then south to the queues, and the four response
+buses run from the middle of the south strip up both bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - content
+   * - south row
+     - 46.8 um high, four tiles of 91.5 um
+     - one queue tile per channel under its L2 pins, two macros facing a channel of 25.0 um
+   * - strip
+     - 49.5 um high
+     - response ingress, allocator and bus launch registers, the buses' way into the bands
+   * - west and east bands
+     - 106.5 um wide
+     - four reorder tiles each, two macros facing a channel of 40 um, gap rows of 27.5 um between tiles
+   * - centre
+     - 153.1 um wide
+     - CU ingress buffers, arbiters and request muxes, register port at the north
+
+The core is sized from the area of the scan netlist at 48% utilization (standard
+cells, taps and macros over the core, without fill or decap). The first netlist
+gave 26,006 um2 of cells, about 649 um2 of taps and 37,346 um2 of macros, so
+the core side is the square root of 64,001 um2 over 0.48, rounded up to the
+1.08 um tap grid: 366.1 um. The tiles need at least 331 um across (four queue
+tiles of two macros and a 16 um channel), so the outline is set by the cell area.
+
+Each CU port's pins sit in its quarter of the west or east edge, on M4 and M6
+clear of the power straps. A port has 525 pins and about 750 free slots at a
+two-track pitch, and port 3 and port 7, which span the strip as well, have
+about 1,130. Each L2 channel's 537 pins sit in its quarter of the south edge on
+M5 and M7 in about 1,530 slots. Macros are never turned by 90 degrees. In each
+tile, one macro is mirrored so that both pin edges face the channel, and rows
+stop 3 um short of every pin edge so that the pins can escape. The densest
+10 um bins beside the arbiters, slot tables and registers stay below 65%, which
+keeps room for the two changes after netlist freeze.
+
+Clocks
+------
+
+``clk`` enters on the north edge and drives a tree built over the integrated
+clock gates of the wide internal register banks (620 gates in the first
+netlist), with ``scan_en`` as their test enable. Port registers are free-running,
+so they stay within 50 ps of the mean clock arrival (5% of the period), which is
+the sign-off bar for registers on port paths. The macros are clocked about 60 ps
+ahead of the registers around them. Hold into a macro (50 ps, with a 10% derate
+on its typical-only view) is then met without delay buffers, while the macro's
+read path (218 ps clock to output, also derated) keeps its margin. ``cfg_clk``
+has a small tree of its own for the register port's input, handshake and output
+registers.
+
+Scan
+----
+
+Every flip-flop but the reset synchronizers and the two stages of each
+synchronizer is a scan flip-flop. The flops are swapped after the floorplan and
+stitched by location after the first global placement into 16 chains within
+one flip-flop of each other (3,109 or 3,110 in the first layout). The last chain
+holds the end of the ``clk`` flip-flops, a lockup latch and then all the
+``cfg_clk`` flip-flops. The latch is open while ``clk`` is low, so the first
+``cfg_clk`` flip-flop takes data that ``clk`` launched half a cycle earlier,
+whatever the skew between the two trees. The library's scan flip-flop has only
+an inverted output, so each stage inverts the shifted data, and a shift pattern
+must allow for it.
 
 Changes planned after netlist freeze
 ------------------------------------

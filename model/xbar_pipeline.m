@@ -6,10 +6,14 @@ const
   STAGE_DEPTH: 2;
   SLOTS: 4;
   OUTPUT_DEPTH: 3;
+  HOLD_DEPTH: 2;
 
   -- cycles of full load before a lost cycle is an error
   QUEUE_WARMUP: 2;
-  ROB_WARMUP: 7;
+  ROB_WARMUP: 0;
+
+  -- cycles from arrival after which a stored beat could have reached the cu
+  LATE: 3;
 
 type
   seq_t: 0..2*(QUEUE_ENTRIES+STAGE_DEPTH)-1;
@@ -19,6 +23,8 @@ type
   slot_t: 0..SLOTS-1;
   index_t: 0..1;
   serial_t: 0..2*SLOTS-1;
+  age_t: 0..LATE;
+  busy_t: array [macro_t] of boolean;
 
   queue_t: record
     macro: array [macro_t] of array [address_t] of seq_t;
@@ -43,27 +49,31 @@ type
     index: index_t;
   end;
 
+  held_t: record
+    slot: slot_t;
+    line: line_t;
+  end;
+
   rob_t: record
     outstanding: array [slot_t] of boolean;
     arrived: array [slot_t] of array [index_t] of boolean;
+    age: array [slot_t] of array [index_t] of age_t;
     macro: array [index_t] of array [slot_t] of line_t;
-    hold_valid: boolean;
-    hold_slot: slot_t;
-    hold_index: index_t;
-    hold: line_t;
+    held: array [0..HOLD_DEPTH-1] of held_t;
+    held_count: 0..HOLD_DEPTH;
     read_valid: boolean;
     read: line_t;
-    read_frees: boolean;
-    read_slot: slot_t;
     head: slot_t;
     head_index: index_t;
     output: array [0..OUTPUT_DEPTH-1] of line_t;
     count: 0..OUTPUT_DEPTH;
+    release_pulse: boolean;
+    stalled: boolean;
+    read_late: boolean;
+    reads: 0..SLOTS;
     reserve_slot: slot_t;
     serial: array [slot_t] of serial_t;
     next_serial: serial_t;
-    send_slot: slot_t;
-    send_index: index_t;
     expect_serial: serial_t;
     expect_index: index_t;
     full_load: 0..ROB_WARMUP;
@@ -72,6 +82,12 @@ type
 var
   q: queue_t;
   r: rob_t;
+
+procedure use_macro(var busy: busy_t; m: macro_t);
+begin
+  assert !busy[m] "single-port macro used twice in one cycle";
+  busy[m] := true;
+end;
 
 -- request queue
 
@@ -106,7 +122,7 @@ ruleset beat_in: boolean; credit_in: boolean do
   var
     sent: boolean;
     had_credit: boolean;
-    busy: array [macro_t] of boolean;
+    busy: busy_t;
     e: entry_t;
   begin
     busy[0] := false;
@@ -156,7 +172,7 @@ ruleset beat_in: boolean; credit_in: boolean do
 
     -- holding register writes first
     if q.hold_valid then
-      busy[queue_macro(q.hold_entry)] := true;
+      use_macro(busy, queue_macro(q.hold_entry));
       q.macro[queue_macro(q.hold_entry)][queue_address(q.hold_entry)] := q.hold;
     end;
 
@@ -167,7 +183,7 @@ ruleset beat_in: boolean; credit_in: boolean do
         q.read := q.hold;
         q.read_valid := true;
       elsif !busy[queue_macro(e)] then
-        busy[queue_macro(e)] := true;
+        use_macro(busy, queue_macro(e));
         q.read := q.macro[queue_macro(e)][queue_address(e)];
         q.read_valid := true;
       end;
@@ -197,6 +213,7 @@ ruleset beat_in: boolean; credit_in: boolean do
           q.hold_entry := e;
           q.hold_valid := true;
         else
+          use_macro(busy, queue_macro(e));
           q.macro[queue_macro(e)][queue_address(e)] := q.next_in;
         end;
         q.write_entry := (e + 1) % QUEUE_ENTRIES;
@@ -218,42 +235,27 @@ begin
   r.count := r.count + 1;
 end;
 
-procedure release_advance();
-begin
-  if r.head_index = 1 then
-    r.head := (r.head + 1) % SLOTS;
-    r.head_index := 0;
-  else
-    r.head_index := 1;
-  end;
-end;
-
-procedure send_advance();
-var
-  moved: boolean;
-begin
-  for k := 1 to 2*SLOTS do
-    moved := false;
-    if r.outstanding[r.send_slot] then
-      if r.arrived[r.send_slot][r.send_index] then
-        if r.send_index = 1 then
-          r.send_slot := (r.send_slot + 1) % SLOTS;
-        end;
-        r.send_index := 1 - r.send_index;
-        moved := true;
-      end;
-    end;
-    if !moved then
-      return;
-    end;
-  end;
-end;
-
 procedure free_slot(s: slot_t);
 begin
   r.outstanding[s] := false;
-  undefine r.arrived[s];
+  r.arrived[s][0] := false;
+  r.arrived[s][1] := false;
   undefine r.serial[s];
+end;
+
+-- the beat the cu expects next is stored and old enough to have been shown
+function expected_late(): boolean;
+var
+  s: slot_t;
+begin
+  if r.next_serial = r.expect_serial then
+    return false;
+  end;
+  s := r.expect_serial % SLOTS;
+  if r.outstanding[s] & !r.arrived[s][r.expect_index] then
+    return false;
+  end;
+  return r.age[s][r.expect_index] = LATE;
 end;
 
 -- arrival 2 * SLOTS is a cycle with no beat
@@ -263,14 +265,50 @@ ruleset arrival: 0..2*SLOTS; cu_ready: boolean; reserve: boolean do
   ==>
   var
     shown: boolean;
-    busy: array [index_t] of boolean;
+    room: boolean;
+    landing: boolean;
+    landed: line_t;
+    reserved: boolean;
+    accept: boolean;
     s: slot_t;
     i: index_t;
     b: line_t;
-    in_order: boolean;
+    head_in_hold: boolean;
+    waiting: 0..HOLD_DEPTH;
+    read_go: boolean;
+    direct: boolean;
+    fetched: line_t;
+    busy: busy_t;
+    leave: array [0..HOLD_DEPTH-1] of boolean;
+    kept: array [0..HOLD_DEPTH-1] of held_t;
+    kept_count: 0..HOLD_DEPTH;
+    found: boolean;
+    pulse: boolean;
   begin
     busy[0] := false;
     busy[1] := false;
+
+    -- ages
+    for x: slot_t do
+      for y: index_t do
+        if r.age[x][y] < LATE then
+          r.age[x][y] := r.age[x][y] + 1;
+        end;
+      end;
+    end;
+
+    -- room is taken before the pop
+    room := r.count + (r.read_valid ? 1 : 0) < OUTPUT_DEPTH;
+    landing := r.read_valid;
+    if landing then
+      landed := r.read;
+    end;
+
+    -- read granted at the ingress
+    reserved := reserve & r.reads < SLOTS;
+    if reserved then
+      assert !r.outstanding[r.reserve_slot] "slot reserved while still outstanding";
+    end;
 
     -- cu takes the head
     shown := r.count > 0;
@@ -289,87 +327,137 @@ ruleset arrival: 0..2*SLOTS; cu_ready: boolean; reserve: boolean do
       r.count := r.count - 1;
     end;
 
-    -- lost cycle under full load
-    if r.full_load = ROB_WARMUP & !shown then
+    -- lost cycle under full load, the two known bubbles excepted
+    if r.full_load = ROB_WARMUP & !shown & expected_late() & !(landing & r.read_late) then
       error "reorder buffer lost a cycle under full load";
     end;
 
-    -- release read lands
-    if r.read_valid then
-      output_push(r.read);
-      if r.read_frees then
-        free_slot(r.read_slot);
-      end;
-      undefine r.read;
-      undefine r.read_slot;
-      r.read_valid := false;
-      r.read_frees := false;
-    end;
-
-    -- holding register writes first
-    if r.hold_valid then
-      busy[r.hold_index] := true;
-      r.macro[r.hold_index][r.hold_slot] := r.hold;
-    end;
-
-    -- release read
-    s := r.head;
-    i := r.head_index;
-    if r.outstanding[s] & r.arrived[s][i] & r.count + 1 <= OUTPUT_DEPTH then
-      if r.hold_valid & r.hold_slot = s & r.hold_index = i then
-        r.read := r.hold;
-        r.read_valid := true;
-      elsif !busy[i] then
-        busy[i] := true;
-        r.read := r.macro[i][s];
-        r.read_valid := true;
-      end;
-      if r.read_valid then
-        undefine r.macro[i][s];
-        r.read_frees := i = 1;
-        r.read_slot := s;
-        release_advance();
-      end;
-    end;
-    if r.hold_valid then
-      if !(r.read_valid & r.hold_slot = s & r.hold_index = i) & !r.arrived[r.hold_slot][r.hold_index] then
-        error "holding register lost its beat";
-      end;
-      undefine r.hold;
-      undefine r.hold_slot;
-      undefine r.hold_index;
-      r.hold_valid := false;
-    end;
-
     -- arriving beat, beat 0 of a slot before its beat 1 as the l2 sends them
-    in_order := false;
+    accept := false;
     if arrival < 2*SLOTS then
       s := arrival / 2;
       i := arrival % 2;
-      if r.outstanding[s] & !r.arrived[s][i] & (i = 1 -> r.arrived[s][0]) then
-        in_order := s = r.send_slot & i = r.send_index;
-        b.serial := r.serial[s];
-        b.index := i;
-        r.arrived[s][i] := true;
-        if s = r.head & i = r.head_index & !r.read_valid & r.count < OUTPUT_DEPTH then
-          output_push(b);
-          if i = 1 then
-            free_slot(s);
-          end;
-          release_advance();
-        elsif busy[i] then
-          r.hold := b;
-          r.hold_slot := s;
-          r.hold_index := i;
-          r.hold_valid := true;
-        else
-          r.macro[i][s] := b;
-        end;
-        send_advance();
+      if r.outstanding[s] & !r.arrived[s][i] then
+        accept := i = 0 | r.arrived[s][0];
       end;
     end;
 
-    if in_order & cu_ready then
+    -- release choice
+    head_in_hold := false;
+    waiting := 0;
+    for k := 0 to HOLD_DEPTH-1 do
+      if k < r.held_count then
+        if r.held[k].line.index = r.head_index then
+          waiting := waiting + 1;
+          if r.held[k].slot = r.head then
+            head_in_hold := true;
+          end;
+        end;
+      end;
+    end;
+    read_go := r.arrived[r.head][r.head_index] & !head_in_hold & room;
+
+    -- yield when the arrival would find the holding buffer full
+    if read_go & accept & waiting = HOLD_DEPTH then
+      if i = r.head_index then
+        read_go := false;
+      end;
+    end;
+
+    direct := false;
+    if accept then
+      if s = r.head & i = r.head_index & !r.read_valid & room then
+        direct := true;
+      end;
+    end;
+
+    -- release read
+    if read_go then
+      use_macro(busy, r.head_index);
+      fetched := r.macro[r.head_index][r.head];
+      undefine r.macro[r.head_index][r.head];
+    end;
+
+    -- holding writes, oldest first on each free macro
+    for k := 0 to HOLD_DEPTH-1 do
+      leave[k] := false;
+    end;
+    for m: macro_t do
+      if !(read_go & r.head_index = m) then
+        found := false;
+        for k := 0 to HOLD_DEPTH-1 do
+          if k < r.held_count & !found then
+            if r.held[k].line.index = m then
+              use_macro(busy, m);
+              r.macro[m][r.held[k].slot] := r.held[k].line;
+              leave[k] := true;
+              found := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+    undefine kept;
+    kept_count := 0;
+    for k := 0 to HOLD_DEPTH-1 do
+      if k < r.held_count & !leave[k] then
+        kept[kept_count] := r.held[k];
+        kept_count := kept_count + 1;
+      end;
+    end;
+
+    -- read lands
+    pulse := false;
+    if landing then
+      output_push(landed);
+      pulse := landed.index = 1;
+    end;
+
+    -- store the arrival
+    if accept then
+      b.serial := r.serial[s];
+      b.index := i;
+      r.arrived[s][i] := true;
+      r.age[s][i] := 0;
+      if direct then
+        output_push(b);
+        pulse := i = 1;
+      elsif !busy[i] then
+        use_macro(busy, i);
+        r.macro[i][s] := b;
+      else
+        if kept_count = HOLD_DEPTH then
+          error "holding buffer overflow";
+        end;
+        kept[kept_count].slot := s;
+        kept[kept_count].line := b;
+        kept_count := kept_count + 1;
+      end;
+    end;
+    r.held := kept;
+    r.held_count := kept_count;
+
+    -- advance the release, the slot entry clears as beat 1 is decided
+    if read_go | direct then
+      if r.head_index = 1 then
+        free_slot(r.head);
+        r.head := (r.head + 1) % SLOTS;
+        r.head_index := 0;
+      else
+        r.head_index := 1;
+      end;
+    end;
+    r.read_late := read_go & r.stalled;
+    r.stalled := direct | head_in_hold;
+    r.read_valid := read_go;
+    if read_go then
+      r.read := fetched;
+    else
+      undefine r.read;
+    end;
+
+    -- full load
+    if accept & cu_ready then
       if r.full_load < ROB_WARMUP then
         r.full_load := r.full_load + 1;
       end;
@@ -377,11 +465,16 @@ ruleset arrival: 0..2*SLOTS; cu_ready: boolean; reserve: boolean do
       r.full_load := 0;
     end;
 
-    -- read granted at the ingress
-    if reserve & !r.outstanding[r.reserve_slot] then
+    -- ingress count, the release pulse follows beat 1 into the output buffer
+    if r.release_pulse then
+      r.reads := r.reads - 1;
+    end;
+    r.release_pulse := pulse;
+    if reserved then
+      r.reads := r.reads + 1;
       r.outstanding[r.reserve_slot] := true;
-      r.arrived[r.reserve_slot][0] := false;
-      r.arrived[r.reserve_slot][1] := false;
+      r.age[r.reserve_slot][0] := LATE;
+      r.age[r.reserve_slot][1] := LATE;
       r.serial[r.reserve_slot] := r.next_serial;
       r.next_serial := (r.next_serial + 1) % (2*SLOTS);
       r.reserve_slot := (r.reserve_slot + 1) % SLOTS;
@@ -406,17 +499,22 @@ begin
   undefine r;
   for s: slot_t do
     r.outstanding[s] := false;
+    r.arrived[s][0] := false;
+    r.arrived[s][1] := false;
+    r.age[s][0] := LATE;
+    r.age[s][1] := LATE;
   end;
-  r.hold_valid := false;
+  r.held_count := 0;
   r.read_valid := false;
-  r.read_frees := false;
   r.head := 0;
   r.head_index := 0;
   r.count := 0;
+  r.release_pulse := false;
+  r.stalled := false;
+  r.read_late := false;
+  r.reads := 0;
   r.reserve_slot := 0;
   r.next_serial := 0;
-  r.send_slot := 0;
-  r.send_index := 0;
   r.expect_serial := 0;
   r.expect_index := 0;
   r.full_load := 0;
