@@ -97,14 +97,19 @@ Units
      - few
      - two-stage synchronizer
    * - ``xbar_reset_sync``
-     - 4
+     - 5
      - reset synchronizer, asynchronous assertion, synchronous release
 
 Every register but the reset synchronizers uses a synchronized reset
 synchronously, since the library has no scan flip-flop with an asynchronous
 reset. Datapath registers have no reset. Each handshake output is its register
 ANDed with the inverse of its domain's synchronized reset, which asserts
-asynchronously.
+asynchronously. In the core, a second synchronizer of ``rst_n`` drives only these
+gates, because the first one resets every control register and its tree would
+otherwise lie on every handshake output's path to its pin (the worst paths of the
+first placement). The two synchronizers can release one cycle apart. The
+ingress takes a beat only if the gated ready was high, and no valid output can
+be high within a cycle of release, so the skew moves no beat.
 
 Request path
 ------------

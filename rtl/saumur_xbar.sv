@@ -114,6 +114,7 @@ module saumur_xbar (
 
   // resets
   logic core_reset;
+  logic output_reset;
   logic cfg_reset;
   logic cfg_reset_core;
   logic core_reset_cfg;
@@ -122,6 +123,15 @@ module saumur_xbar (
     .clk   (clk),
     .rst_n (rst_n),
     .reset (core_reset)
+  );
+
+  // handshake gates
+  // A second copy of the core reset drives only the gates on the handshake outputs, so that
+  // their paths to the pins avoid the reset tree of every control register.
+  xbar_reset_sync u_output_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .reset (output_reset)
   );
 
   xbar_reset_sync u_cfg_reset_sync (
@@ -198,6 +208,7 @@ module saumur_xbar (
   ) u_cu_ingress_0 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu0_req_valid),
     .cu_req_data  (cu0_req_data),
@@ -221,6 +232,7 @@ module saumur_xbar (
   ) u_cu_ingress_1 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu1_req_valid),
     .cu_req_data  (cu1_req_data),
@@ -244,6 +256,7 @@ module saumur_xbar (
   ) u_cu_ingress_2 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu2_req_valid),
     .cu_req_data  (cu2_req_data),
@@ -267,6 +280,7 @@ module saumur_xbar (
   ) u_cu_ingress_3 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu3_req_valid),
     .cu_req_data  (cu3_req_data),
@@ -290,6 +304,7 @@ module saumur_xbar (
   ) u_cu_ingress_4 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu4_req_valid),
     .cu_req_data  (cu4_req_data),
@@ -313,6 +328,7 @@ module saumur_xbar (
   ) u_cu_ingress_5 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu5_req_valid),
     .cu_req_data  (cu5_req_data),
@@ -336,6 +352,7 @@ module saumur_xbar (
   ) u_cu_ingress_6 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu6_req_valid),
     .cu_req_data  (cu6_req_data),
@@ -359,6 +376,7 @@ module saumur_xbar (
   ) u_cu_ingress_7 (
     .clk          (clk),
     .reset        (core_reset),
+    .output_reset (output_reset),
     .scan_en      (scan_en),
     .cu_req_valid (cu7_req_valid),
     .cu_req_data  (cu7_req_data),
@@ -477,6 +495,7 @@ module saumur_xbar (
   ) u_req_queue_0 (
     .clk            (clk),
     .reset          (core_reset),
+    .output_reset   (output_reset),
     .scan_en        (scan_en),
     .mux_valid      (mux_valid[0]),
     .mux_data       (mux_data[0]),
@@ -494,6 +513,7 @@ module saumur_xbar (
   ) u_req_queue_1 (
     .clk            (clk),
     .reset          (core_reset),
+    .output_reset   (output_reset),
     .scan_en        (scan_en),
     .mux_valid      (mux_valid[1]),
     .mux_data       (mux_data[1]),
@@ -511,6 +531,7 @@ module saumur_xbar (
   ) u_req_queue_2 (
     .clk            (clk),
     .reset          (core_reset),
+    .output_reset   (output_reset),
     .scan_en        (scan_en),
     .mux_valid      (mux_valid[2]),
     .mux_data       (mux_data[2]),
@@ -528,6 +549,7 @@ module saumur_xbar (
   ) u_req_queue_3 (
     .clk            (clk),
     .reset          (core_reset),
+    .output_reset   (output_reset),
     .scan_en        (scan_en),
     .mux_valid      (mux_valid[3]),
     .mux_data       (mux_data[3]),
@@ -546,6 +568,7 @@ module saumur_xbar (
   ) u_rsp_ingress_0 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .l2c_rsp_valid (l2c0_rsp_valid),
     .l2c_rsp_data  (l2c0_rsp_data),
@@ -563,6 +586,7 @@ module saumur_xbar (
   ) u_rsp_ingress_1 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .l2c_rsp_valid (l2c1_rsp_valid),
     .l2c_rsp_data  (l2c1_rsp_data),
@@ -580,6 +604,7 @@ module saumur_xbar (
   ) u_rsp_ingress_2 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .l2c_rsp_valid (l2c2_rsp_valid),
     .l2c_rsp_data  (l2c2_rsp_data),
@@ -597,6 +622,7 @@ module saumur_xbar (
   ) u_rsp_ingress_3 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .l2c_rsp_valid (l2c3_rsp_valid),
     .l2c_rsp_data  (l2c3_rsp_data),
@@ -734,6 +760,7 @@ module saumur_xbar (
   ) u_rob_0 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[0]),
     .select_data   (select_data[0]),
@@ -752,6 +779,7 @@ module saumur_xbar (
   ) u_rob_1 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[1]),
     .select_data   (select_data[1]),
@@ -770,6 +798,7 @@ module saumur_xbar (
   ) u_rob_2 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[2]),
     .select_data   (select_data[2]),
@@ -788,6 +817,7 @@ module saumur_xbar (
   ) u_rob_3 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[3]),
     .select_data   (select_data[3]),
@@ -806,6 +836,7 @@ module saumur_xbar (
   ) u_rob_4 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[4]),
     .select_data   (select_data[4]),
@@ -824,6 +855,7 @@ module saumur_xbar (
   ) u_rob_5 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[5]),
     .select_data   (select_data[5]),
@@ -842,6 +874,7 @@ module saumur_xbar (
   ) u_rob_6 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[6]),
     .select_data   (select_data[6]),
@@ -860,6 +893,7 @@ module saumur_xbar (
   ) u_rob_7 (
     .clk           (clk),
     .reset         (core_reset),
+    .output_reset  (output_reset),
     .scan_en       (scan_en),
     .select_valid  (select_valid[7]),
     .select_data   (select_data[7]),

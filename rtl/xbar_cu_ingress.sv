@@ -3,6 +3,7 @@ module xbar_cu_ingress #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         output_reset,
   input  logic         scan_en,
   input  logic         cu_req_valid,
   input  logic [255:0] cu_req_data,
@@ -45,11 +46,11 @@ module xbar_cu_ingress #(
     if (reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= ready;
+      in_ready <= cu_req_ready;
     end
   end
 
-  assign cu_req_ready = ready & !reset;
+  assign cu_req_ready = ready & !output_reset;
 
   // framing
   logic [1:0]  data_left;

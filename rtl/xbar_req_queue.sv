@@ -3,6 +3,7 @@ module xbar_req_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         output_reset,
   input  logic         scan_en,
   input  logic         mux_valid,
   input  logic [255:0] mux_data,
@@ -291,7 +292,7 @@ module xbar_req_queue #(
     end
   end
 
-  assign l2c_req_valid = send_valid & !reset;
+  assign l2c_req_valid = send_valid & !output_reset;
   assign l2c_req_data = send_data;
   assign l2c_req_side = send_side;
   assign credits = credit_count;

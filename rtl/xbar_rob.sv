@@ -3,6 +3,7 @@ module xbar_rob #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         output_reset,
   input  logic         scan_en,
   input  logic         select_valid,
   input  logic [255:0] select_data,
@@ -386,7 +387,7 @@ module xbar_rob #(
     output_side[2] <= push_side;
   end
 
-  assign cu_rsp_valid = output_valid[0] && !reset;
+  assign cu_rsp_valid = output_valid[0] && !output_reset;
   assign cu_rsp_data = output_data[0];
   assign cu_rsp_side = output_side[0];
 

@@ -3,6 +3,7 @@ module xbar_rsp_ingress #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         output_reset,
   input  logic         scan_en,
   input  logic         l2c_rsp_valid,
   input  logic [255:0] l2c_rsp_data,
@@ -38,11 +39,11 @@ module xbar_rsp_ingress #(
     if (reset) begin
       input_taken <= 1'b0;
     end else begin
-      input_taken <= ready_register;
+      input_taken <= l2c_rsp_ready;
     end
   end
 
-  assign l2c_rsp_ready = ready_register && !reset;
+  assign l2c_rsp_ready = ready_register && !output_reset;
 
   // split the side field into port and CU layout
   logic                        input_beat;
