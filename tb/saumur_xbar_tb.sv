@@ -202,6 +202,10 @@ module saumur_xbar_tb;
   int packets_seen [NUM_PORTS];
   longint beats_sent;
 
+  // write beats back to back at the l2 port
+  bit check_write_spacing;
+  int write_beats_due [NUM_CHANNELS];
+
   // response port stability
   bit [NUM_PORTS-1:0] rsp_waiting;
   logic [255:0] rsp_held_data [NUM_PORTS];
@@ -237,8 +241,8 @@ module saumur_xbar_tb;
   end
 
   initial begin
-    watchdog_cycles = 60000;
     #1;
+    watchdog_cycles = (test_name == "errors") ? 150000 : 60000;
     repeat (watchdog_cycles) @(posedge clk);
     $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
     $display("BENCH FAIL");
@@ -297,6 +301,7 @@ module saumur_xbar_tb;
     int answered;
     request_entry entry;
     int port;
+    int credits_before;
 
     cycle = cycle + 1;
     if (model != null) begin
@@ -376,9 +381,20 @@ module saumur_xbar_tb;
           first_rsp_ready[m] = int'(cycle - release_cycle);
         end
         entry = null;
+        if (write_beats_due[m] > 0) begin
+          if (check_write_spacing && !l2_req_valid[m]) begin
+            model.error($sformatf("channel %0d: gap between the beats of a write with credits in hand", m));
+          end
+          write_beats_due[m]--;
+        end
         if (l2_req_valid[m]) begin
           beats_sent++;
+          credits_before = l2[m].credits_held();
           entry = model.check_l2_request(m, l2_req_data[m], l2_req_side[m]);
+          // three credits in hand cover the whole write despite the one-edge lag of the credit flag
+          if (check_write_spacing && entry != null && entry.write && credits_before >= 3) begin
+            write_beats_due[m] = 2;
+          end
           l2[m].receive(l2_req_data[m], l2_req_side[m], entry);
           if (window_state == WINDOW_OPEN) begin
             window_req[m]++;
@@ -733,6 +749,7 @@ module saumur_xbar_tb;
     start();
     cycles(20);
     model.clear_latency();
+    check_write_spacing = 1;
     for (int i = 0; i < 8; i++) begin
       cu[i].push_read(i % NUM_CHANNELS);
       drain(500);
@@ -746,8 +763,8 @@ module saumur_xbar_tb;
     $display("read %0d, write %0d, response %0d cycles", read_latency, write_latency, response_latency);
     $display("FIGURE req_latency_cycles %0d", request_latency);
     $display("FIGURE rsp_latency_cycles %0d", response_latency);
-    if (request_latency > 7 || response_latency > 7) begin
-      model.error("zero-load latency above 7 cycles");
+    if (read_latency != 4 || write_latency != 6 || response_latency != 4) begin
+      model.error("zero-load latency differs from 4, 6 and 4 cycles");
     end
     check_idle_registers(0);
   endtask
@@ -889,9 +906,16 @@ module saumur_xbar_tb;
 
   // enables and slot limits, at rest and in traffic
   task automatic test_config();
-    bit [7:0] unlisted [6] = '{8'h02, 8'h07, 8'h30, 8'h34, 8'h80, 8'hFF};
+    bit [7:0] unlisted [18] = '{8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h30, 8'h34, 8'h38,
+                                8'h3C, 8'h40, 8'h48, 8'h6C, 8'h80, 8'h88, 8'hAC, 8'hC0, 8'hFF};
     int seen_before [NUM_PORTS];
+
+    // a full credit counter reads all ones
+    foreach (l2[m]) begin
+      l2[m].capacity = 255;
+    end
     start();
+    cycles(300);
 
     // reset values and plain read-back
     check_idle_registers(1);
@@ -900,6 +924,8 @@ module saumur_xbar_tb;
     end
     write_register(REG_PORT_ENABLE, 32'hFFFF_FF5A);
     expect_register(REG_PORT_ENABLE, 32'h5A);
+    write_register(REG_PORT_ENABLE, 32'h0000_01A5);
+    expect_register(REG_PORT_ENABLE, 32'hA5);
     write_register(REG_PORT_ENABLE, 32'hFF);
     for (int p = 0; p < NUM_PORTS; p++) begin
       write_register(REG_SLOT_LIMIT + p, p * 9 + 1);
@@ -912,6 +938,18 @@ module saumur_xbar_tb;
     for (int p = 0; p < 4; p++) begin
       expect_register(REG_SLOT_LIMIT + p, idle_value(REG_SLOT_LIMIT + p));
     end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_register(REG_SLOT_LIMIT + p, 63);
+      expect_register(REG_SLOT_LIMIT + p, 63);
+    end
+
+    // out of range as 32-bit values, in range in bits 6:0
+    write_register(REG_SLOT_LIMIT + 4, 32'h0000_0105);
+    write_register(REG_SLOT_LIMIT + 5, 32'h8000_0020);
+    write_register(REG_SLOT_LIMIT + 6, 32'h0040_0000);
+    for (int p = 4; p < 7; p++) begin
+      expect_register(REG_SLOT_LIMIT + p, 63);
+    end
 
     // writes to read-only and unused addresses
     write_register(REG_RESERVED, 32'hFFFF_FFFF);
@@ -921,6 +959,11 @@ module saumur_xbar_tb;
     write_register(REG_QUEUE_OCCUPANCY + 0, 3);
     write_register(REG_CREDITS + 1, 32'h77);
     write_register(8'h30, 32'h1234_5678);
+    write_register(8'h40, 32'h0);
+    write_register(8'h80, 32'h0);
+    write_register(8'h04, 32'h5);
+    write_register(8'h48, 32'h5);
+    write_register(8'h88, 32'h5);
     check_idle_registers(1);
     foreach (unlisted[i]) begin
       expect_register(unlisted[i], 0);
@@ -929,8 +972,11 @@ module saumur_xbar_tb;
       write_register(REG_SLOT_LIMIT + p, 64);
     end
 
-    // port enable in traffic
+    // port enable in traffic, with valid sometimes withdrawn
     traffic(80, 25, 100);
+    foreach (cu[p]) begin
+      cu[p].withdraw_percent = 10;
+    end
     cycles(200);
     write_register(REG_PORT_ENABLE, 8'hDB);
     forbidden_after[2] = cycle + LIMIT_GRACE_CYCLES;
@@ -956,6 +1002,9 @@ module saumur_xbar_tb;
     grant_forbidden = '0;
     write_register(REG_PORT_ENABLE, 8'hFF);
     cycles(100);
+    foreach (cu[p]) begin
+      cu[p].withdraw_percent = 0;
+    end
 
     // slot limit lowered below the outstanding reads, then raised
     cu[1].write_percent = 0;
@@ -975,6 +1024,31 @@ module saumur_xbar_tb;
     cu[1].rsp_ready_percent = 100;
     cycles(100);
 
+    // every port held at 63 and then at 64 outstanding reads
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_register(REG_SLOT_LIMIT + p, 63);
+    end
+    foreach (cu[p]) begin
+      cu[p].write_percent = 0;
+      cu[p].gap_percent = 0;
+      cu[p].rsp_ready_percent = 0;
+    end
+    cycles(300);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_register(REG_OUTSTANDING + p, 63);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      write_register(REG_SLOT_LIMIT + p, 64);
+    end
+    cycles(100);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_register(REG_OUTSTANDING + p, 64);
+    end
+    foreach (cu[p]) begin
+      cu[p].rsp_ready_percent = 100;
+    end
+    cycles(100);
+
     drain(4000);
     check_idle_registers(1);
   endtask
@@ -982,9 +1056,11 @@ module saumur_xbar_tb;
   // slow, stalled and single credits
   task automatic test_credits();
     bit [31:0] data;
+    int withdrawals;
     int consume [4] = '{15, 35, 60, 100};
     int gaps [3] = '{0, 50, 90};
     int waited;
+    withdrawals = 0;
     l2[2].capacity = 8;
     start();
 
@@ -1042,12 +1118,18 @@ module saumur_xbar_tb;
       traffic(gaps[random.below(3)], 30, 90);
       foreach (cu[p]) begin
         cu[p].odd_kind_percent = 10;
+        cu[p].withdraw_percent = 10;
       end
       cycles(200);
       stop_traffic();
       cycles(60);
     end
     drain(4000);
+    foreach (cu[p]) begin
+      cu[p].withdraw_percent = 0;
+      withdrawals += cu[p].withdrawals;
+    end
+    $display("%0d request beats withdrawn before they were taken", withdrawals);
 
     // full queue drained at one credit per cycle
     foreach (cu[p]) begin
@@ -1119,7 +1201,15 @@ module saumur_xbar_tb;
   task automatic test_errors();
     read_record second;
     int waited;
+    int port;
+    int kind_ports [4] = '{0, 3, 5, 7};
+    int flood_ports [NUM_CHANNELS] = '{0, 2, 5, 7};
     l2_timing(4, 20, 0, 0);
+
+    // credit counters read with bit 4 clear
+    foreach (l2[m]) begin
+      l2[m].capacity = 15;
+    end
     start();
     traffic(85, 25, 100);
     foreach (cu[p]) begin
@@ -1174,13 +1264,78 @@ module saumur_xbar_tb;
     l2[0].hold = 0;
     cycles(100);
 
-    // ports keep working afterwards
+    // ports keep working afterwards, with valid sometimes withdrawn
     traffic(50, 25, 100);
+    foreach (cu[p]) begin
+      cu[p].withdraw_percent = 20;
+    end
     cycles(300);
     drain(4000);
+    foreach (cu[p]) begin
+      cu[p].withdraw_percent = 0;
+    end
     $display("dropped beats %0d at port 2 and %0d at port 6, stray beats %0d at port 4",
              model.dropped[2], model.dropped[6], model.stray[4]);
     check_idle_registers(1);
+
+    // write data beats of every kind, back to back and then with gaps
+    check_write_spacing = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (kind_ports[i]) begin
+        port = kind_ports[i];
+        cu[port].gap_percent = pass * 60;
+        for (int first = 0; first < 4; first++) begin
+          for (int second = 0; second < 4; second++) begin
+            cu[port].push_write_kinds((first + second + i) % NUM_CHANNELS, first, second);
+          end
+        end
+        cu[port].push_read(i);
+        cu[port].push_write_kinds((i + 1) % NUM_CHANNELS, KIND_DATA, KIND_DATA);
+        cu[port].push_read((i + 2) % NUM_CHANNELS);
+      end
+      drain(3000);
+    end
+    check_write_spacing = 0;
+    $display("%0d write data beats of kinds 0, 1 and 2 forwarded", model.odd_data_beats);
+
+    // counters one short of saturation
+    foreach (cu[p]) begin
+      cu[p].gap_percent = 0;
+      cu[p].stray_left = COUNTER_MAX - 1 - model.stray[p];
+    end
+    foreach (l2[m]) begin
+      l2[m].flood_port = flood_ports[m];
+      l2[m].flood_slot = 9 + 13 * m;
+      l2[m].flood_left = COUNTER_MAX - 1 - model.dropped[flood_ports[m]];
+    end
+    drain(70000);
+    check_error_counters();
+
+    // past saturation, then further beats
+    for (int round = 0; round < 2; round++) begin
+      foreach (cu[p]) begin
+        cu[p].stray_left = 3 + round * 300;
+      end
+      foreach (l2[m]) begin
+        l2[m].flood_left = 3 + round * 300;
+      end
+      drain(1000);
+      check_error_counters();
+    end
+    $display("stray beats %0d at port 0, dropped beats %0d at port 0", model.stray[0], model.dropped[0]);
+
+    // every port still works
+    traffic(30, 25, 100);
+    cycles(400);
+    drain(4000);
+    check_idle_registers(1);
+  endtask
+
+  task automatic check_error_counters();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_idle_register(REG_STRAY + p);
+      expect_idle_register(REG_DROPPED + p);
+    end
   endtask
 
   // one port alone at full rate
@@ -1251,6 +1406,8 @@ module saumur_xbar_tb;
     max_write_wait = 0;
     grant_forbidden = '0;
     beats_sent = 0;
+    check_write_spacing = 0;
+    write_beats_due = '{default: 0};
     rsp_waiting = '0;
     foreach (packets_seen[p]) begin
       packets_seen[p] = 0;

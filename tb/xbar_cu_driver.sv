@@ -31,6 +31,9 @@ package xbar_cu_driver;
     int gap_percent;
     int odd_kind_percent;
     int rsp_ready_percent;
+    int withdraw_percent;
+    int stray_left;
+    int withdrawals;
     int packet_count;
 
     // pins
@@ -50,11 +53,14 @@ package xbar_cu_driver;
       gap_percent = 0;
       odd_kind_percent = 0;
       rsp_ready_percent = 100;
+      withdraw_percent = 0;
+      withdrawals = 0;
       reset();
     endfunction
 
     function void reset();
       queue.delete();
+      stray_left = 0;
       packet_count = 0;
       req_valid = 0;
       req_beat = '0;
@@ -62,7 +68,7 @@ package xbar_cu_driver;
     endfunction
 
     function bit idle();
-      return queue.size() == 0 && !req_valid;
+      return queue.size() == 0 && !req_valid && stray_left == 0;
     endfunction
 
     function void push_beat(bit [1:0] kind, bit [255:0] data);
@@ -95,6 +101,12 @@ package xbar_cu_driver;
         end
         push_beat(kind, random.beat());
       end
+    endfunction
+
+    function void push_write_kinds(int channel, bit [1:0] first_kind, bit [1:0] second_kind);
+      push_beat(KIND_WRITE, control_beat(channel));
+      push_beat(first_kind, random.beat());
+      push_beat(second_kind, random.beat());
     endfunction
 
     function void new_packet();
@@ -130,7 +142,18 @@ package xbar_cu_driver;
       while (generate_traffic && packets_left != 0 && queue.size() < 6) begin
         new_packet();
       end
-      if (!req_valid && queue.size() > 0 && !random.chance(gap_percent)) begin
+
+      // stray beats at the packet boundary, kinds 3 and 0 in turn
+      while (stray_left > 0 && queue.size() < 2) begin
+        push_beat(stray_left[0] ? KIND_DATA : KIND_RESERVED, random.beat());
+        stray_left--;
+      end
+
+      // valid may fall again before the beat is taken, drawing only when enabled to keep other streams
+      if (req_valid && withdraw_percent > 0 && random.chance(withdraw_percent)) begin
+        req_valid = 0;
+        withdrawals++;
+      end else if (!req_valid && queue.size() > 0 && !random.chance(gap_percent)) begin
         req_valid = 1;
       end
       req_beat = req_valid ? queue[0] : '0;

@@ -41,6 +41,12 @@ package xbar_l2_model;
     bit in_order;
     bit hold;
 
+    // beats to one slot that is not outstanding
+    int flood_left;
+    int flood_port;
+    int flood_slot;
+    bit flood_offered;
+
     // response state
     response_job jobs [$];
     response_job inject [$];
@@ -67,6 +73,8 @@ package xbar_l2_model;
       gap_percent = 0;
       in_order = 0;
       hold = 0;
+      flood_port = 0;
+      flood_slot = 0;
       reset();
     endfunction
 
@@ -80,6 +88,8 @@ package xbar_l2_model;
       inject.delete();
       current = null;
       offered = null;
+      flood_left = 0;
+      flood_offered = 0;
       credit = 0;
       rsp_valid = 0;
       rsp_data = '0;
@@ -91,7 +101,7 @@ package xbar_l2_model;
     endfunction
 
     function bit idle();
-      return jobs.size() == 0 && inject.size() == 0 && offered == null;
+      return jobs.size() == 0 && inject.size() == 0 && offered == null && flood_left == 0 && !flood_offered;
     endfunction
 
     // beat at the request port, before this edge's credit is counted
@@ -206,6 +216,17 @@ package xbar_l2_model;
         credit = 1;
       end
 
+      // flood beats, one per cycle
+      if (rsp_taken && flood_offered) begin
+        model.dropped[flood_port]++;
+        flood_left--;
+        flood_offered = 0;
+        rsp_valid = 0;
+      end
+      if (flood_offered) begin
+        return;
+      end
+
       // response handshake
       if (rsp_taken && offered != null) begin
         beat = offered.next_beat;
@@ -226,6 +247,13 @@ package xbar_l2_model;
         rsp_valid = 0;
       end
       if (offered != null) begin
+        return;
+      end
+      if (flood_left > 0 && current == null) begin
+        flood_offered = 1;
+        rsp_valid = 1;
+        rsp_data = random.beat();
+        rsp_side = {flood_left[0], flood_slot[5:0], flood_port[2:0]};
         return;
       end
 

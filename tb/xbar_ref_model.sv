@@ -6,6 +6,7 @@ package xbar_ref_model;
   localparam int NUM_CHANNELS = 4;
   localparam int NUM_SLOTS = 64;
   localparam int SLOT_LIMIT_RESET = 64;
+  localparam int COUNTER_MAX = 65535;
 
   // reads granted before a limit change can still reach the L2 this long after its acknowledge
   localparam int LIMIT_GRACE_CYCLES = 40;
@@ -119,6 +120,9 @@ package xbar_ref_model;
     int in_flight [NUM_PORTS];
     int max_in_flight [NUM_PORTS];
 
+    // data beats forwarded with a kind other than 3
+    int odd_data_beats;
+
     // latency in cycles
     int max_read_latency;
     int max_write_latency;
@@ -127,6 +131,7 @@ package xbar_ref_model;
     function new();
       errors = 0;
       error_limit = 20;
+      odd_data_beats = 0;
       reset();
       clear_latency();
     endfunction
@@ -197,10 +202,10 @@ package xbar_ref_model;
         return slot_limit[port];
       end
       if (address[7:3] == REG_DROPPED[7:3]) begin
-        return dropped[port];
+        return (dropped[port] > COUNTER_MAX) ? COUNTER_MAX : dropped[port];
       end
       if (address[7:3] == REG_STRAY[7:3]) begin
-        return stray[port];
+        return (stray[port] > COUNTER_MAX) ? COUNTER_MAX : stray[port];
       end
       if (address[7:2] == REG_CREDITS[7:2]) begin
         return credits[address[1:0]];
@@ -275,6 +280,8 @@ package xbar_ref_model;
       if (data !== entry.data || side !== entry.side) begin
         error($sformatf("channel %0d port %0d: beat side %h data %h, expected side %h data %h",
                         channel, port, side, data, entry.side, entry.data));
+      end else if (!entry.control && side[1:0] != KIND_DATA) begin
+        odd_data_beats++;
       end
 
       latency = int'(cycle - entry.accept_cycle - 1);
