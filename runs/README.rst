@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of a stage that decided something. Slacks are
+at SS (0.63 V, 100 C) with 5% derates, in ps. Overflow is the global router's
+count of tracks over capacity. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth_1
+     - 0ff6b18
+     - synthesis
+     - -149.5 (ideal clocks, fan-out wires)
+     - -148,085
+     - not timed
+     - none
+     - none
+     - 22,379
+     - `synth_1.rst`
+   * - place_1
+     - 0ff6b18
+     - placement, global route as an estimate
+     - +65.6 (placement), +24.9 (global route)
+     - 0
+     - not timed (no clock tree)
+     - 182 tracks on 181 gcell edges
+     - not routed
+     - 27,996 (with taps)
+     - `place_1.rst`
+   * - place_2
+     - see record
+     - placement, global route as an estimate
+     - -5.1 (placement), +31.3 (global route)
+     - -5.1
+     - not timed (no clock tree)
+     - 286 tracks
+     - not routed
+     - 27,973 (with taps)
+     - `place_2.rst`
+   * - place_3
+     - b7a56ac
+     - placement, global route as an estimate
+     - -7.6 (placement), +57.8 (global route)
+     - -7.6
+     - not timed (no clock tree)
+     - 479 tracks
+     - not routed
+     - 27,941 (with taps)
+     - `place_3.rst`
