@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-Two Murphi models check the request and response protocol of Saumur-XBAR before
-its RTL. The message model follows packets and response beats through the
-ingress, arbiters, request queues, L2 and reorder buffers, one event at a time.
+Two Murphi models check the request and response protocol of Saumur-XBAR. They
+were written from the specification alongside the RTL. The message model follows
+packets and response beats through the ingress, arbiters, request queues, L2 and
+reorder buffers, one event at a time.
 The pipeline model follows the request queue and the reorder buffer cycle by
 cycle, with their macros, holding storage, reads in flight, staging and output
 buffer. Both are run by ``make model`` with rumur, outside CI, and each run must

@@ -352,6 +352,48 @@ whatever the skew between the two trees. The library's scan flip-flop has only
 an inverted output, so each stage inverts the shifted data, and a shift pattern
 must allow for it.
 
+Verification
+------------
+
+The self-checking testbench drives the eight CU ports and models the four L2
+channels, with credits and reads answered out of order, and compares every beat
+with a reference model built from the interface specification. Its twelve runs
+are listed below. The message and pipeline models are described in
+the protocol models document (*Protocol models*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``, ``workload +seed=2``
+     - CU ports M and M+4 to channel M, three reads to each write, throughput figures
+   * - ``latency``
+     - zero-load latency of reads, writes and responses
+   * - ``random``, ``random +seed=2``
+     - addresses at random over the channels, throughput as information
+   * - ``core_reset``
+     - core reset alone in traffic, a register write caught by it, access in the first cycle after
+   * - ``cfg_reset``
+     - register port reset alone in an access, access in the first cycle after
+   * - ``config``
+     - port enables and slot limits changed in traffic, every register read back
+   * - ``credits``
+     - slow credits with a write among reads, credits one at a time, a full queue drained at one credit per cycle
+   * - ``backpressure``
+     - long and random ``cuN_rsp_ready``, four channels answering one port
+   * - ``errors``
+     - responses to free slots, duplicate responses, stray data beats, data beats of every kind, counter saturation
+   * - ``stream``
+     - one port alone streaming reads, then writes
+
+The runs planned for the first change are a write that loses exactly four times
+and then wins, two ports holding complete writes for one channel while the others
+offer reads (each write wins within its bound and reads keep being granted), and
+the base runs unchanged. The run planned for the second change is a duplicate
+and an unexpected response at one port, the flag read and cleared, and a second
+port's flag left clear.
+
 Changes planned after netlist freeze
 ------------------------------------
 

@@ -149,7 +149,7 @@ proc stitch_scan_chains {chain_file} {
     if {$k < $scan_chain_count - 1} {
       lappend chains [list clk [lrange $core_flops $start [expr {$end - 1}]]]
     } else {
-      lappend chains [list clk [concat [lrange $core_flops $start end] [list lockup] $register_flops]]
+      lappend chains [list "clk, a lockup latch and cfg_clk" [concat [lrange $core_flops $start end] [list lockup] $register_flops]]
     }
     set start $end
   }
