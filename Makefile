@@ -29,8 +29,18 @@ early: $(BUILD)/flow/3_place.def
 check-floorplan: $(BUILD)/flow/3_place.def
 	$(PNR) -exit -no_init scripts/check_floorplan.tcl
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+# whole sign-off from a clean checkout
+# The project's own checks run on the final layout, and the sign-off run follows even when one of
+# them fails, so that one pass gives every result.
+SIGNOFF_THREADS ?= 4
+FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/flow/6_final.v RESET_NETLIST=$(BUILD)/flow/6_final.v FIGURES_DEF=$(BUILD)/flow/6_final.def
+
+signoff: $(BUILD)/flow/6_final.gds
+	status=0; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) $(FINAL_CHECKS) design-figures scan-shift reset-x || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

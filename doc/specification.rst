@@ -295,30 +295,35 @@ buses run from the middle of the south strip up both bands.
      - size
      - content
    * - south row
-     - 46.8 um high, four tiles of 91.5 um
-     - one queue tile per channel under its L2 pins, two macros facing a channel of 25.0 um
+     - 46.8 um high, four tiles of 95.3 um
+     - one queue tile per channel under its L2 pins, two macros facing a channel of 28.8 um
    * - strip
-     - 49.5 um high
+     - 49.2 um high
      - response ingress, allocator and bus launch registers, the buses' way into the bands
    * - west and east bands
      - 106.5 um wide
-     - four reorder tiles each, two macros facing a channel of 40 um, gap rows of 27.5 um between tiles
+     - four reorder tiles each, two macros facing a channel of 40 um, gap rows of 32.7 um between tiles
    * - centre
-     - 153.1 um wide
+     - 168.2 um wide
      - CU ingress buffers, arbiters and request muxes, register port at the north
 
-The core is sized from the area of the scan netlist at 48% utilization (standard
-cells, taps and macros over the core, without fill or decap). The first netlist
-gave 26,006 um2 of cells, about 649 um2 of taps and 37,346 um2 of macros, so
-the core side is the square root of 64,001 um2 over 0.48, rounded up to the
-1.08 um tap grid: 366.1 um. The tiles need at least 331 um across (four queue
-tiles of two macros and a 16 um channel), so the outline is set by the cell area.
+The outline was fixed at RTL freeze from the first routed layout of the frozen
+RTL. That layout held 31,910 um2 of standard cells, 363 um2 of taps and
+37,346 um2 of macros, 69,619 um2 in all, which filled 51.9% of the 366.1 um core
+that the scan netlist's area alone had given. At 48% the same content needs
+145,040 um2, so the core is 381.24 um square (353 tap pitches of 1.08 um, 145,344
+um2) and the die, with a 2.16 um margin, 385.56 um square (148,657 um2).
+Utilization counts standard cells, taps and macros over the core, without fill or
+decap. The tiles need at least 331 um across (four queue tiles of two macros and
+a 16 um channel), so the outline is set by the cell area. The clock tree and hold
+repair add about seven points of utilization after placement, so a placed layout
+sits near 44%.
 
 Each CU port's pins sit in its quarter of the west or east edge, on M4 and M6
-clear of the power straps. A port has 525 pins and about 750 free slots at a
+clear of the power straps. A port has 525 pins and about 840 free slots at a
 two-track pitch, and port 3 and port 7, which span the strip as well, have
 about 1,130. Each L2 channel's 537 pins sit in its quarter of the south edge on
-M5 and M7 in about 1,530 slots. Macros are never turned by 90 degrees. In each
+M5 and M7 in about 1,600 slots. Macros are never turned by 90 degrees. In each
 tile, one macro is mirrored so that both pin edges face the channel, and rows
 stop 3 um short of every pin edge so that the pins can escape. The densest
 10 um bins beside the arbiters, slot tables and registers stay below 65%, which
@@ -393,6 +398,14 @@ offer reads (each write wins within its bound and reads keep being granted), and
 the base runs unchanged. The run planned for the second change is a duplicate
 and an unexpected response at one port, the flag read and cleared, and a second
 port's flag left clear.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that gave the handshake output gates their
+own reset synchronizer, and the outline with it (see Floorplan). A later change
+to the RTL needs a reason from a report, a review or a failing test, and is
+recorded in the run records with that reason.
 
 Changes planned after netlist freeze
 ------------------------------------

@@ -27,14 +27,13 @@ set site_width 0.054
 set row_height 0.270
 set tap_area [expr {0.108 * $row_height}]
 set tap_distance 25.0
-set target_utilization 0.48
-set side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
+set side [expr {sqrt(($cell_area + $macro_area) / 0.48)}]
 set tap_count [expr {($side / $row_height) * ($side / $tap_distance + 2)}]
-set side [expr {sqrt(($cell_area + $macro_area + $tap_count * $tap_area) / $target_utilization)}]
 
-# The tiles need 331 um across (four queue tiles with 16 um channels) whatever the netlist gives.
-set side [expr {max($side, 331.0)}]
-set core_width [expr {ceil($side / 1.08) * 1.08}]
+# outline, fixed at RTL freeze
+# The routed layout of the frozen RTL held 69,619 um2 of cells, taps and macros, 51.9% of the first
+# 366.12 um core. A core of 381.24 um (353 tap pitches of 1.08 um) brings that to 48%.
+set core_width 381.24
 set core_height $core_width
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
@@ -72,13 +71,17 @@ proc snap {value pitch origin} {
 
 proc place_tile_macro {inst x y orientation} {
   global site_width row_height margin macro_width macro_height x1 y1
+  # The macro pins lie 48 nm apart on M4, whose tracks repeat every 48 nm from the die origin, so the
+  # macro's y must be a multiple of 48 nm as well as of the row height (every 2.16 um), or the router
+  # finds no access point on most pins.
+  set y_pitch [expr {8 * $row_height}]
   set x [snap $x $site_width $margin]
-  set y [snap $y $row_height $margin]
+  set y [snap $y $y_pitch $margin]
   if {$x + $macro_width > $x1} {
     set x [expr {$x - $site_width}]
   }
   if {$y + $macro_height > $y1} {
-    set y [expr {$y - $row_height}]
+    set y [expr {$y - $y_pitch}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -5,14 +5,18 @@ FLOW_NETLIST = $(BUILD)/synth/saumur_xbar.v
 FLOW_SDC = sdc/saumur_xbar_func.sdc
 FLOW_ENV = BUILD=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
 VIEWER ?= openroad
+PYTHON ?= python3
 
 export BUILD
 
-.PHONY: floorplan pdn place flow-inputs
+.PHONY: floorplan pdn place cts route final clock-report flow-inputs
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
 
 # input stamps
 # Each stamp holds the hashes of its stage's inputs and is rewritten only when they change,
@@ -20,6 +24,9 @@ place: $(FLOW_DIR)/3_place.odb
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(wildcard rtl/*.sv)
 PDN_INPUTS = $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(FLOW_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FLOW_SDC) flow/setup.tcl flow/clock.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_SDC) flow/setup.tcl flow/finish.tcl flow/gds.py
 
 define update_stamp
 	@mkdir -p $(@D)
@@ -36,6 +43,15 @@ $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/1_floorplan.odb flow-inputs
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_pdn.odb flow-inputs
 	$(call update_stamp,$(PLACE_INPUTS))
 
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb flow-inputs
+	$(call update_stamp,$(CTS_INPUTS))
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb flow-inputs
+	$(call update_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb flow-inputs
+	$(call update_stamp,$(FINAL_INPUTS))
+
 # stages
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 	$(FLOW_ENV) $(PNR) -exit flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || (tail -n 20 $(FLOW_DIR)/1_floorplan.log; exit 1)
@@ -51,3 +67,34 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_place.odb
 	test -s $@
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(FLOW_ENV) $(PNR) -exit flow/clock.tcl > $(FLOW_DIR)/4_cts.log 2>&1 || (tail -n 20 $(FLOW_DIR)/4_cts.log; exit 1)
+	grep -E '^clock:' $(FLOW_DIR)/4_cts.log
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
+	test -s $@
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(FLOW_ENV) $(PNR) -exit flow/route.tcl > $(FLOW_DIR)/5_route.log 2>&1 || (tail -n 20 $(FLOW_DIR)/5_route.log; exit 1)
+	grep -E '^route:' $(FLOW_DIR)/5_route.log
+
+$(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb
+	test -s $@
+
+# The pictures are drawn by the open viewer from the final DEF.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(FLOW_ENV) $(PNR) -exit flow/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || (tail -n 20 $(FLOW_DIR)/6_final.log; exit 1)
+	grep -E '^final:' $(FLOW_DIR)/6_final.log
+	$(FLOW_ENV) FLOW_PICTURES=1 QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/finish.tcl > $(FLOW_DIR)/6_final_pictures.log 2>&1 || (tail -n 20 $(FLOW_DIR)/6_final_pictures.log; exit 1)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+	test -s $@
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
+	$(FLOW_ENV) $(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 || (tail -n 20 $(FLOW_DIR)/6_final_gds.log; exit 1)
+	tail -n 1 $(FLOW_DIR)/6_final_gds.log
+
+# clock figures of the final layout
+clock-report: $(FLOW_DIR)/6_final.odb
+	$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_DIR)/6_final.odb $(PNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/6_final_clock.log 2>&1; status=$$?; grep -E '^(clk|cfg_clk|FAIL|clock report)' $(FLOW_DIR)/6_final_clock.log; exit $$status

@@ -32,7 +32,8 @@ set m5_strap {0.300 0.120 0.072 5.4}
 set m6_strap {0.513 0.288 0.096 5.4}
 set m7_strap {2.700 0.544 0.128 21.6}
 
-# ss corner libraries
+# libraries by corner
+# Stages from the clock tree on set flow_fast_corner first, so that hold is repaired and timed at FF as well as SS.
 set lib_dir $platform_dir/lib/NLDM
 set vt_tags {L}
 if {[file exists $netlist]} {
@@ -46,16 +47,27 @@ if {[file exists $netlist]} {
   }
   unset text
 }
-set vt_names {L LVT R RVT SL SLVT}
-foreach tag $vt_tags {
-  set vt [dict get $vt_names $tag]
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+set corners {slow SS}
+set corner_option {}
+if {[info exists flow_fast_corner]} {
+  dict set corners fast FF
+  define_corners {*}[dict keys $corners]
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+set vt_names {L LVT R RVT SL SLVT}
+dict for {corner pvt} $corners {
+  if {[dict size $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${pvt}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/fakeram7_64x256.lib
+}
 
 # design from the netlist or a saved stage
 if {[info exists input_db]} {

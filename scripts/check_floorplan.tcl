@@ -55,8 +55,16 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-report utilization [expr {$utilization >= 46.0 && $utilization <= 50.0}] [format "%.1f%% of the core, target 46 to 50" $utilization]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set utilization [expr {100 * $area / ($core_width * $core_height)}]
+
+# outline and room for the tree
+# The outline is fixed so that the routed layout sits at 48%. A placed layout must leave room for the
+# clock tree and hold repair, which added about seven points to the first routed layout.
+report outline [expr {abs($core_width - 381.24) < 0.01 && abs($core_height - 381.24) < 0.01}] \
+  [format "core %.2f x %.2f um, fixed at 381.24 um square" $core_width $core_height]
+report utilization [expr {$utilization >= 40.0 && $utilization <= 48.0}] [format "%.1f%% of the core before the clock tree, 40 to 48 allowed" $utilization]
 
 # macros, their pin edges and channels
 proc macro_tile {name} {
@@ -101,6 +109,16 @@ foreach inst $macros {
 }
 report macro_count [expr {[llength $macros] == 24}] "[llength $macros] macros"
 report macro_orientation [expr {[llength $bad_orient] == 0}] [expr {[llength $bad_orient] ? $bad_orient : "R0, MY, MX or R180 only"}]
+
+# macro pins on the M4 tracks, which repeat every 48 nm from the die origin
+set off_track {}
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  if {[expr {round([um $y] * 1000) % 48}] != 0} {
+    lappend off_track [$inst getName]
+  }
+}
+report macro_track_phase [expr {[llength $off_track] == 0}] [expr {[llength $off_track] ? "off the M4 track phase: $off_track" : "every macro at a multiple of 48 nm in y"}]
 
 set misfacing {}
 set narrow {}

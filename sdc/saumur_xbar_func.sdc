@@ -45,12 +45,16 @@ set_output_delay {*}$core_outside -min 0 $l2_outputs
 
 # scan ports
 # They carry nothing in this mode, and get the cu port budget so that no port is left untimed.
+# The last chain ends on the cfg_clk flops, so its output is timed against cfg_clk.
 set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set register_scan_output [get_ports {scan_out[15]}]
 set_input_delay {*}$core_outside -max 500 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 500 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$register_outside -max 500 $register_scan_output
+set_output_delay {*}$register_outside -min 0 $register_scan_output
 
 # register port
 set register_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]

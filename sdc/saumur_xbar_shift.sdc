@@ -26,7 +26,7 @@ set register_outside [at_mean_arrival cfg_clk]
 
 # core ports
 set core_inputs [get_ports {cu*_req_valid cu*_req_data* cu*_req_side* cu*_rsp_ready l2c*_req_credit l2c*_rsp_valid l2c*_rsp_data* l2c*_rsp_side* scan_in*}]
-set core_outputs [get_ports {cu*_req_ready cu*_rsp_valid cu*_rsp_data* cu*_rsp_side* l2c*_req_valid l2c*_req_data* l2c*_req_side* l2c*_rsp_ready scan_out*}]
+set core_outputs [get_ports {cu*_req_ready cu*_rsp_valid cu*_rsp_data* cu*_rsp_side* l2c*_req_valid l2c*_req_data* l2c*_req_side* l2c*_rsp_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
@@ -34,7 +34,8 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # register port
 set register_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set register_outputs [get_ports {cfg_ack cfg_rdata*}]
+# The last chain ends on the cfg_clk flops, so its output is timed against cfg_clk.
+set register_outputs [get_ports {cfg_ack cfg_rdata* scan_out[15]}]
 set_input_delay {*}$register_outside -max 4000 $register_inputs
 set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 4000 $register_outputs

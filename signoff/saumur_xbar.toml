@@ -1,6 +1,9 @@
 include = "signoff/saumur_xbar.limits.toml"
 design = "design.json"
 
+# about 200,000 cells after the clock tree and hold repair
+patience = 3
+
 [files]
 synth = "build/synth/saumur_xbar.v"
 def = "build/flow/6_final.def"
