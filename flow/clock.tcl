@@ -12,11 +12,16 @@ set start [clock seconds]
 set cell_count [llength [$block getInsts]]
 
 # port buffers
-# Sign-off wants a buffer between each switching port and the logic, and placement left a few ports bare.
+# Sign-off wants a buffer between each switching port and the logic, and placement left most ports bare.
+# The buffers are kept out of repair, which would otherwise take some of them out again.
 set bare_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getName] in {clk cfg_clk scan_en} || $net eq "NULL"} {
+  if {$net eq "NULL" || [$bterm getName] in {clk cfg_clk scan_en}} {
+    continue
+  }
+  # supply pins carry the signal type of their special nets only
+  if {[$bterm getSigType] in {POWER GROUND} || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   set bare 0
@@ -44,6 +49,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr bare_ports
 }
 detailed_placement

@@ -69,13 +69,15 @@ proc snap {value pitch origin} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-proc place_tile_macro {inst x y orientation} {
+proc place_tile_macro {inst x y orientation {snap_x 1}} {
   global site_width row_height margin macro_width macro_height x1 y1
   # The macro pins lie 48 nm apart on M4, whose tracks repeat every 48 nm from the die origin, so the
   # macro's y must be a multiple of 48 nm as well as of the row height (every 2.16 um), or the router
   # finds no access point on most pins.
   set y_pitch [expr {8 * $row_height}]
-  set x [snap $x $site_width $margin]
+  if {$snap_x} {
+    set x [snap $x $site_width $margin]
+  }
   set y [snap $y $y_pitch $margin]
   if {$x + $macro_width > $x1} {
     set x [expr {$x - $site_width}]
@@ -95,11 +97,17 @@ set placed 0
 foreach inst $macros {
   set name [$inst getName]
   if {[regexp {u_req_queue_(\d+)\W.*u_sram_(even|odd)\W+u_macro$} $name -> channel half]} {
-    set left [expr {$x0 + $channel * $queue_tile}]
-    if {$half eq "even"} {
-      place_tile_macro $inst $left $y0 MY
+    # back to back with the next tile
+    # The odd macro of one tile and the even macro of the next abut exactly. A gap of a few nanometres,
+    # which the site grid left between them, breaks the metal spacing between their obstructions.
+    set odd_x [expr {$x0 + floor((($channel + 1) * $queue_tile - $macro_width) / $site_width) * $site_width}]
+    set previous_odd_x [expr {$x0 + floor(($channel * $queue_tile - $macro_width) / $site_width) * $site_width}]
+    if {$half eq "odd"} {
+      place_tile_macro $inst $odd_x $y0 R0
+    } elseif {$channel == 0} {
+      place_tile_macro $inst $x0 $y0 MY
     } else {
-      place_tile_macro $inst [expr {$left + $queue_tile - $macro_width}] $y0 R0
+      place_tile_macro $inst [expr {$previous_odd_x + $macro_width}] $y0 MY 0
     }
   } elseif {[regexp {u_rob(?:_(\d+)|)\W.*u_sram_beat([01])\W+u_macro$} $name -> port beat] || \
             [regexp {\[(\d+)\]\W+u_rob\W.*u_sram_beat([01])\W+u_macro$} $name -> port beat]} {
