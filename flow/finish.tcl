@@ -55,7 +55,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # fillers
 # Decap cells fill the wide gaps, because one- and two-site fillers alone came to two million instances.
-# The router's check found no new violation with them beside the routed wires.
+# Their M1 can come close to routed wires, so the router's check runs again after fill.
 set filler_masters {
   DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
