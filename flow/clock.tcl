@@ -33,15 +33,20 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
-  set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
+  # The port keeps its net, whose name a netlist gives to the port itself, and the logic moves to a new
+  # net behind the buffer. A port on a new net would share its name with the logic's net in Verilog.
+  set inner_net [odb::dbNet_create $block "[$bterm getName]_inner"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "[$bterm getName]_port_buf"]
-  $bterm connect $port_net
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   set core [$block getCoreArea]
   set pin_box [$bterm getBBox]

@@ -48,7 +48,7 @@ for match in re.finditer(r'^\s*(\w+_ASAP7_75t_\w+)\s+(' + name_pattern + r')\s*\
     for output in ('Y', 'QN', 'Q'):
         if output in pins:
             driver[pins[output]] = (cell, name.lstrip('\\').strip(), pins)
-alias = {match.group(1): match.group(2).lstrip('\\').strip()
+alias = {match.group(1).lstrip('\\').strip(): match.group(2).lstrip('\\').strip()
          for match in re.finditer(r'^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;', text, re.M)}
 
 listed = {}
@@ -73,7 +73,8 @@ with open(figures_path, 'w') as figures:
         stages = []
         lockups = []
         inversions = 0
-        while not net.startswith('scan_in['):
+        # follow drivers back to the input port, through the port buffer if there is one
+        while net in driver or not net.startswith('scan_in['):
             if net not in driver or len(stages) > 100000:
                 sys.exit(f'chain {chain}: no cell drives net {net}')
             cell, name, pins = driver[net]
@@ -91,6 +92,7 @@ with open(figures_path, 'w') as figures:
                 net = pins.get('D')
             else:
                 sys.exit(f'chain {chain}: {cell} {name} on the path')
+        net = alias.get(net, net)
         stages.reverse()
         lockups.reverse()
         same = stages == entry['flops'] and lockups == entry['lockups'] and net == f'scan_in[{chain}]'
