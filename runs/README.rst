@@ -58,3 +58,33 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - not routed
      - 27,941 (with taps)
      - `place_3.rst`
+   * - route_1
+     - 7d23dec
+     - GDS
+     - +23.4 (extracted by the flow)
+     - 0
+     - +4.6 at FF
+     - 38 edges over the reserve, with free tracks
+     - 12
+     - 32,081 (cells), 48.0%
+     - `route_1.rst`
+   * - route_2
+     - 36143e2
+     - GDS
+     - +26.6 (extracted by the flow)
+     - 0
+     - +6.3 at FF
+     - 1 edge over the reserve, with free tracks
+     - 0
+     - 31,910 (cells), 47.9%
+     - `route_2.rst`
+   * - route_3
+     - 00629f2
+     - GDS, whole sign-off
+     - +29.9 (extracted by the flow)
+     - 0
+     - +6.2 at FF
+     - 2 edges over the reserve, with free tracks
+     - 0
+     - 31,919 (cells), 47.9%
+     - `route_3.rst`, `signoff_1.rst`
