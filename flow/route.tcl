@@ -82,7 +82,7 @@ set overflow_limit 0
 if {[info exists ::env(FLOW_OVERFLOW_LIMIT)]} {
   set overflow_limit $::env(FLOW_OVERFLOW_LIMIT)
 }
-set free_tracks [regexp {all have free tracks} $route_log]
+set free_tracks [router_reserve_only $route_log]
 if {$overflow > $overflow_limit && !$free_tracks} {
   error "global route overflows on $overflow gcell edges with no free track, see $congestion_report"
 }

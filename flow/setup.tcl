@@ -1,4 +1,5 @@
 set design saumur_xbar
+source tools/messages.tcl
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
@@ -85,7 +86,7 @@ if {[info exists input_db]} {
 # constraints
 # Unmatched names are only warnings in the timer, so the read is captured and any such warning stops the stage.
 tee -variable sdc_log [list read_sdc $sdc_file]
-set unmatched [regexp -all -line -inline {^.*not found.*$} $sdc_log]
+set unmatched [timer_unmatched_lines $sdc_log]
 if {[llength $unmatched] > 0} {
   error "constraints name objects that do not exist: [join $unmatched {; }]"
 }
