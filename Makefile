@@ -18,7 +18,7 @@ test:
 layout-checks:
 	$(MAKE) place
 	$(MAKE) equiv
-	$(MAKE) check-floorplan design-figures scan-shift reset-x early
+	$(MAKE) check-floorplan scan-shift reset-x early
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
