@@ -7,50 +7,58 @@ one arbitrated request channel and one broadcast response bus per L2 channel,
 register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 1.0 GHz with 24 `fakeram7_64x256` macros.
 
-![placed layout](runs/place_3/layout.png)
+![routed layout](runs/route_3/layout.png)
 
-The design is **not signed off**. It has been taken through placement, and
-clock tree, routing and the whole sign-off run are still to come.
+The design is **not signed off**. The RTL is frozen, the routed layout of
+commit `00629f2` has had one whole sign-off run, and its misses stand in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `b7a56ac` (layout and bench) and the runs named in the last column.
+Figures come from commit `00629f2` (layout, sign-off run `runs/signoff_1.rst`)
+and the runs named in the last column. Slacks marked "flow" are the flow's own
+extraction; the others are sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | -7.6 ps after placement, +57.8 ps at global route (estimates, ideal clocks, before setup repair) | `runs/place_3` |
-| hold at FF and SS | >= 0 | not measured yet (no clock tree) | |
-| register port clock | 100 MHz, asynchronous | constrained, early check passes | `runs/place_3` |
-| modes | func, shift (16 chains at 100 MHz) | both constrained; 16 chains of 3,109 or 3,110 flip-flops, shift simulation passes | `runs/place_3` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs, early check passes | `runs/place_3` |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, early check passes | `runs/place_3` |
-| utilization, near-square outline | 48% | 48.7% placed, core 366.1 um square | `runs/place_3` |
-| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/place_3` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/synth_1` |
-| static IR drop | within 3% per rail, 4 mW a macro | not measured yet | |
-| request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` (sign-off bench check) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +29.9 ps (flow); sign-off run in progress | `runs/route_3.rst` |
+| hold at FF and SS | >= 0 | +6.2 ps at FF, +15.4 ps at SS (flow) | `runs/route_3.rst` |
+| register port clock | 100 MHz, asynchronous | constrained, crossings bounded; early check passes | `runs/place_3.rst` |
+| modes | func, shift (16 chains at 100 MHz) | both constrained; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/route_3.rst` |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs, early check passes | `runs/place_3.rst` |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, early check passes | `runs/place_3.rst` |
+| utilization, near-square outline | 48% | 47.9% routed, core 381.24 um square | `runs/route_3.rst` |
+| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/place_3.rst` |
+| port-register clock skew | within 50 ps of the mean arrival | 22.1 ps at SS (clock report) | `runs/route_3.rst` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/route_3.rst` |
+| static IR drop | within 3% per rail, 4 mW a macro | sign-off run in progress | |
+| request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
 | zero-load latency, response | <= 7 cycles | 4 | bench `latency` |
-| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,408 cells at synthesis (124,331 in the first) | `runs/synth_1`, `runs/place_3` |
+| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,408 cells at synthesis | `runs/synth_1.rst` |
 
 ## Status
 
-Closed: the specification and interface, the design review table, the full RTL,
-the testbench (twelve runs, coverage and mutants pass), the constraints for both
-modes, synthesis, and the floorplan, power grid, scan stitching and placement.
+Closed: the specification, interface and design review table; the full RTL,
+frozen; the testbench (twelve runs, with coverage and mutants); the protocol and
+pipeline models; constraints for both modes; synthesis; floorplan, power grid,
+sixteen scan chains, placement, clock trees, routing, fill and GDS; the outline,
+fixed at a 381.24 um core (die 385.56 um square, 148,657 um2) for 48%; the
+project's own checks (scan shift, four-state reset, design figures, clock
+report).
 
-Open: clock trees, routing, GDS, the whole sign-off run, and the project's own
-scan shift, four-state and IR checks. Misses stand in `signoff/pending`.
+Open: the sign-off misses listed in `signoff/pending`, and the two changes
+after netlist freeze, whose rules stand in the specification.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench with coverage and mutants, synthesis, the flow through placement, equivalence of the placed netlist, the early sign-off check and the floorplan check |
-| `make synth`, `make place` | synthesis, and the flow through placement, each stage saved in `build/flow` |
+| `make test` | what CI runs: the bench with coverage and mutants, and beside it synthesis, the flow through placement, equivalence of the placed netlist, the floorplan check, scan shift and four-state runs, and the early sign-off check |
+| `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
+| `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run |
 | `make model` | the protocol model checks (outside CI) |
-| `make signoff` | the whole sign-off run |
 
 The project needs the `signoff` command, which is the sign-off, together with
 Verilator, OpenROAD, KLayout and rumur. The synthesis, place-and-route,
@@ -59,7 +67,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
-- `doc/specification.rst`: the design, pipeline, floorplan and clocking
+- `doc/specification.rst`: the design, pipeline, floorplan, clocks, scan and verification plan
 - `doc/interface.rst`: ports and registers, complete enough to verify from
 - `doc/design_review.rst`: the review findings and their fixes
 - `doc/models.rst`: the protocol model checks
@@ -69,7 +77,8 @@ listed in [tools/README.rst](tools/README.rst).
 
 - The netlist has 124,408 cells against the requirements' 50,000 and the limits'
   planned 100,000 (within the 1.5 times that sign-off allows). The record of the
-  first synthesis gives the causes.
+  first synthesis gives the causes. Hold repair and port buffers take the routed
+  layout to about 201,000 cells.
 - Two mutants of the CU ingress survive. Both change the write flag of a buffer
   entry that holds a data beat, which nothing reads unless the entry is a control
   beat, so no test can catch them. 28 of 30 mutants and 20 of 20 control mutants
@@ -79,4 +88,8 @@ listed in [tools/README.rst](tools/README.rst).
   1,000 cycles with four channels answering it.
 - The message model is cut down to fit five minutes (see `doc/models.rst`), and
   its liveness is checked by invariants and a wait bound, not by a liveness
-  property.
+  property. The models were written alongside the RTL, not before it.
+- Global routing leaves a few edges over the layer reserve (with free tracks),
+  which detailed routing clears; the stage stops only on an edge with no free
+  track.
+- CI takes about 19 minutes, most of it the early sign-off check.
