@@ -18,6 +18,12 @@ the layout of the whole sign-off run ``signoff_1``.
    final: utilization 47.9% of a 145344 um2 core
    final: 0 router violations after fill
 
+Placement on the frozen outline came to 45.0% utilization, -29.8 ps of setup at
+SS before the clock tree (+21.2 ps at global route), and densest 10 um bins of
+57% beside the arbiters, 66% beside the slot tables and 59% beside the register
+port. The slot-table bin is one point over the 65% kept for the changes after
+netlist freeze.
+
 Two gcell edges took one track of the layer reserve each, with free tracks left,
 and detailed routing cleared them. The figures above are the flow's own, with its
 extraction.
