@@ -35,8 +35,10 @@ foreach bterm [$block getBTerms] {
   }
   # The port keeps its net, whose name a netlist gives to the port itself, and the logic moves to a new
   # net behind the buffer. A port on a new net would share its name with the logic's net in Verilog.
-  set inner_net [odb::dbNet_create $block "[$bterm getName]_inner"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "[$bterm getName]_port_buf"]
+  # Bus brackets stay out of the new names, which parasitics and netlists would otherwise escape apart.
+  set plain_name [string map {[ _ ] {}} [$bterm getName]]
+  set inner_net [odb::dbNet_create $block "${plain_name}_inner"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${plain_name}_port_buf"]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $inner_net
