@@ -88,3 +88,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0
      - 31,919 (cells), 47.9%
      - `route_3.rst`, `signoff_1.rst`
+   * - signoff_1
+     - 00629f2
+     - whole sign-off, stopped before its last checks
+     - setup met at every corner
+     - 0
+     - -50 at SS, -39 at FF (input ports, missing parasitics)
+     - as route_3
+     - not reported
+     - as route_3
+     - `signoff_1.rst`

@@ -9,9 +9,11 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 
 ![routed layout](runs/route_3/layout.png)
 
-The design is **not signed off**. The RTL is frozen, the routed layout of
-commit `00629f2` has had one whole sign-off run, and its misses stand in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen, and the routed layout of
+commit `00629f2` has had one whole sign-off run (`runs/signoff_1.rst`). Its
+misses, which share one cause in the names of the port buffers, stand in
+`signoff/pending`, and its last checks (clocks, routing, DRC, IR drop, goals)
+did not report before the run was stopped.
 
 ## Targets and results
 
@@ -21,8 +23,8 @@ extraction; the others are sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | +29.9 ps (flow); sign-off run in progress | `runs/route_3.rst` |
-| hold at FF and SS | >= 0 | +6.2 ps at FF, +15.4 ps at SS (flow) | `runs/route_3.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes (sign-off); +29.9 ps (flow) | `runs/signoff_1.rst` |
+| hold at FF and SS | >= 0 | **missed**: -50 ps at SS, -39 ps at FF on input ports whose wires lost their parasitics (sign-off); +6.2 ps at FF (flow) | `runs/signoff_1.rst` |
 | register port clock | 100 MHz, asynchronous | constrained, crossings bounded; early check passes | `runs/place_3.rst` |
 | modes | func, shift (16 chains at 100 MHz) | both constrained; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/route_3.rst` |
 | uncertainty | 30 ps setup, 8 ps hold | in both SDCs, early check passes | `runs/place_3.rst` |
@@ -31,7 +33,7 @@ extraction; the others are sign-off's.
 | pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/place_3.rst` |
 | port-register clock skew | within 50 ps of the mean arrival | 22.1 ps at SS (clock report) | `runs/route_3.rst` |
 | SLVT share | at most 32% of cells | 0% (LVT only) | `runs/route_3.rst` |
-| static IR drop | within 3% per rail, 4 mW a macro | sign-off run in progress | |
+| static IR drop | within 3% per rail, 4 mW a macro | **not measured**: power stopped on the port buffers' names | `runs/signoff_1.rst` |
 | request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
