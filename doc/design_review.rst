@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was worked through the plan
-later. Each row gives a case that failed on the plan as first written, its
-severity, the fix now in the specification, and the testbench run or flow result
-that covers it. Runs are named by their ``+test`` argument.
+The plan was reviewed before design work, from the requirements and the plan
+alone, and a second set of cases was worked through the plan later. Each row
+gives a case that failed on the plan as first written, its severity, the fix now
+in the specification, and the testbench run or flow result that covers it. Runs are named by their ``+test`` argument.
 
 First review
 ------------

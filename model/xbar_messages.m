@@ -91,7 +91,7 @@ var
   pending: array [port_t] of array [slot_t] of pending_t;
   rob: array [port_t] of rob_t;
 
--- fifo helpers
+-- fifo procedures
 
 procedure ingress_push(p: port_t; b: beat_t);
 begin
