@@ -96,5 +96,5 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
 	tail -n 1 $(FLOW_DIR)/6_final_gds.log
 
 # clock figures of the final layout
-clock-report: $(FLOW_DIR)/6_final.odb
+clock-report:
 	$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_DIR)/6_final.odb $(PNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/6_final_clock.log 2>&1; status=$$?; grep -E '^(clk|cfg_clk|FAIL|clock report)' $(FLOW_DIR)/6_final_clock.log; exit $$status

@@ -4,13 +4,21 @@ SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
 RESET_NETLIST ?= $(BUILD)/flow/3_place.v
 FIGURES_DEF ?= $(BUILD)/flow/3_place.def
 
-.PHONY: scan-shift reset-x design-figures
+.PHONY: scan-shift reset-x design-figures late-port-clock-fault
 
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+# The checks name no file as a prerequisite, so that they judge what they are given and never start
+# the flow; each fails when its input is missing.
+
+scan-shift:
 	SIM_GATE='$(SIM_GATE)' FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
 
-reset-x: $(RESET_NETLIST)
+reset-x:
 	SIM_RTL='$(SIM_RTL)' SIM_GATE='$(SIM_GATE)' FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck $(CHECKS_DIR)/reset_x $(RESET_NETLIST)
 
-design-figures: $(FIGURES_DEF)
+design-figures:
 	FIGURES_DEF=$(FIGURES_DEF) FLOW_HOME=$(FLOW_HOME) $(PNR) -exit -no_init scripts/design_figures.tcl
+
+# planted fault for the clock report, used by the sign-off's fault list: it damages the final database
+# of a copy of the project (see tests/faults/late_port_clock.tcl)
+late-port-clock-fault:
+	$(PNR) -exit -no_init tests/faults/late_port_clock.tcl
