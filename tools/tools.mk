@@ -18,7 +18,13 @@ RTL_FILES = $(shell cat rtl/files.f 2>/dev/null)
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_SDC)
+# The stamp holds the hashes of the inputs, so synthesis reruns for new content only.
+SYNTH_STAMP = $(BUILD)/synth.stamp
+
+$(SYNTH_STAMP): flow-inputs
+	$(call update_stamp,tools/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_SDC))
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) rtl/files.f > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
