@@ -44,9 +44,9 @@ if {[info exists ::env(FLOW_PICTURES)]} {
 }
 
 set ::clock_tree_built 1
-set input_db build/flow/5_route.odb
+set input_db build/flow/5_eco.odb
 if {[info exists ::env(BUILD)]} {
-  set input_db $::env(BUILD)/flow/5_route.odb
+  set input_db $::env(BUILD)/flow/5_eco.odb
 }
 source flow/setup.tcl
 
@@ -149,3 +149,18 @@ close $channel
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $filler_masters] $flow_dir/6_final.v
+
+# timing of the final layout at SS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+read_spef $flow_dir/6_final.spef
+read_sdc $sdc_file
+proc worst_slack {side} {
+  with_output_to_variable text {report_checks -path_delay $side -format slack_only}
+  set worst 1e9
+  foreach {line slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+puts [format "final: setup %.1f ps at SS, hold %.1f ps at SS" [worst_slack max] [worst_slack min]]

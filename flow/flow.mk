@@ -9,13 +9,14 @@ PYTHON ?= python3
 
 export BUILD
 
-.PHONY: floorplan pdn place cts route final clock-report flow-inputs
+.PHONY: floorplan pdn place cts route eco final clock-report flow-inputs
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 # input stamps
@@ -26,7 +27,8 @@ PDN_INPUTS = $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(FLOW_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FLOW_SDC) flow/setup.tcl flow/clock.tcl
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl
-FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_SDC) flow/setup.tcl flow/finish.tcl flow/gds.py
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_SDC) flow/setup.tcl flow/eco.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(FLOW_SDC) flow/setup.tcl flow/finish.tcl flow/gds.py
 
 define update_stamp
 	@mkdir -p $(@D)
@@ -49,7 +51,10 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb flow-inputs
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_cts.odb flow-inputs
 	$(call update_stamp,$(ROUTE_INPUTS))
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_route.odb flow-inputs
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb flow-inputs
+	$(call update_stamp,$(ECO_INPUTS))
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/5_eco.odb flow-inputs
 	$(call update_stamp,$(FINAL_INPUTS))
 
 # stages
@@ -81,6 +86,11 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 
 $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb
 	test -s $@
+
+# hold at FF alone, on the routed database
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(FLOW_ENV) $(PNR) -exit flow/eco.tcl > $(FLOW_DIR)/5_eco.log 2>&1 || (tail -n 20 $(FLOW_DIR)/5_eco.log; exit 1)
+	grep -E '^eco:' $(FLOW_DIR)/5_eco.log
 
 # The pictures are drawn by the open viewer from the final DEF.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp

@@ -35,6 +35,7 @@ set m7_strap {2.700 0.544 0.128 21.6}
 
 # libraries by corner
 # Stages from the clock tree on set flow_fast_corner first, so that hold is repaired and timed at FF as well as SS.
+# The hold fix after routing sets flow_fast_only and sees FF alone, as sign-off does.
 set lib_dir $platform_dir/lib/NLDM
 set vt_tags {L}
 if {[file exists $netlist]} {
@@ -54,9 +55,13 @@ if {[info exists flow_fast_corner]} {
   dict set corners fast FF
   define_corners {*}[dict keys $corners]
 }
+if {[info exists flow_fast_only]} {
+  set corners {fast FF}
+  define_corners fast
+}
 set vt_names {L LVT R RVT SL SLVT}
 dict for {corner pvt} $corners {
-  if {[dict size $corners] > 1} {
+  if {[dict size $corners] > 1 || [info exists flow_fast_only]} {
     set corner_option [list -corner $corner]
   }
   foreach tag $vt_tags {
