@@ -15,10 +15,10 @@ include scripts/checks.mk
 test:
 	$(MAKE) -j 2 bench layout-checks
 
+# The early sign-off check takes longest, so it starts beside the others once placement is saved.
 layout-checks:
 	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) check-floorplan scan-shift reset-x early
+	$(MAKE) -j 5 early equiv check-floorplan scan-shift reset-x
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
