@@ -43,6 +43,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # endpoint is under the margin. Extraction changes the database, so then the routed one is kept as it is.
 if {$worst >= $hold_margin} {
   file copy -force $input_db $flow_dir/5_eco.odb
+  file mtime $flow_dir/5_eco.odb [clock seconds]
   puts "eco: hold met at FF with $hold_margin ps to spare, routed database kept"
   puts "eco: done after [expr {[clock seconds] - $start}] s"
   exit
