@@ -337,9 +337,13 @@ clock gates of the wide internal register banks (620 gates in the first
 netlist), with ``scan_en`` as their test enable. Port registers are free-running,
 so they stay within 50 ps of the mean clock arrival (5% of the period), which is
 the sign-off bar for registers on port paths. The macros are clocked about 60 ps
-ahead of the registers around them. Hold into a macro (50 ps, with a 10% derate
-on its typical-only view) is then met without delay buffers, while the macro's
-read path (218 ps clock to output, also derated) keeps its margin. ``cfg_clk``
+ahead of the registers around them, which shortens the delay that hold into a
+macro (50 ps, with a 10% derate on its typical-only view) needs, while the
+macro's read path (218 ps clock to output, also derated) keeps its margin. The
+macro tree is built from the clock root after the register trees and trimmed
+by taking buffers out of its trunk, so its lead follows the placement. The
+routed layout of run route_4 gives 42 to 47 ps, and hold repair puts a buffer
+in front of 5,144 of the 6,360 macro inputs. ``cfg_clk``
 has a small tree of its own for the register port's input, handshake and output
 registers.
 

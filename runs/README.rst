@@ -98,3 +98,33 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - not reported
      - as route_3
      - `signoff_1.rst`
+   * - signoff_2
+     - 98872b2
+     - whole sign-off, stopped before its last checks
+     - setup met at every corner
+     - 0
+     - -5.2 at FF (88 input-port endpoints)
+     - as route_3
+     - 0 beyond stock rules (305 windows)
+     - 31,919 (cells), 47.9%
+     - `signoff_2.rst`
+   * - route_4
+     - b8db726
+     - GDS, timing ECO stage
+     - +43.4 (extracted by the flow)
+     - 0
+     - +7.7 at FF alone, +17.9 at SS
+     - 2 edges over the reserve, with free tracks
+     - 0
+     - 32,440 (cells), 48.3%
+     - `route_4.rst`
+   * - signoff_3
+     - b8db726
+     - whole sign-off, both modes, SS, TT and FF
+     - +53.6
+     - 0
+     - +7.4 at FF, +18.4 at SS
+     - as route_4
+     - 0 beyond stock rules (305 windows)
+     - 32,440 (cells), 48.3%
+     - `signoff_3.rst`

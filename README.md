@@ -7,33 +7,40 @@ one arbitrated request channel and one broadcast response bus per L2 channel,
 register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 1.0 GHz with 24 `fakeram7_64x256` macros.
 
-![routed layout](runs/route_3/layout.png)
+![routed layout](runs/route_4/layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the routed layout of
-commit `00629f2` has had one whole sign-off run (`runs/signoff_1.rst`). Its
-misses, which share one cause in the names of the port buffers, stand in
-`signoff/pending`, and its last checks (clocks, routing, DRC, IR drop, goals)
-did not report before the run was stopped.
+The design is **not signed off**. The RTL is frozen. The routed layout of
+commit `b8db726` has had a whole sign-off run in both modes at SS, TT and FF
+(`runs/signoff_3.rst`): setup, hold, IR drop, DRC, LVS, parasitics, power,
+crossings, equivalence and the gate-level bench pass. One port, `cfg_rst_n`,
+has no port buffer, which stands in `signoff/pending`; the fix in the clock
+stage is in the flow since, not yet in a signed-off layout. The run's
+constraint audits, clock, routing, goal, fault and record checks had not
+reported when these figures were written.
 
 ## Targets and results
 
-Figures come from commit `00629f2` (layout, sign-off run `runs/signoff_1.rst`)
-and the runs named in the last column. Slacks marked "flow" are the flow's own
-extraction; the others are sign-off's.
+Figures come from the routed layout of commit `b8db726` (run `route_4`) and its
+whole sign-off run (`runs/signoff_3.rst`), except where the last column names
+another run. Slacks marked "flow" are the flow's own extraction; the others are
+sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes (sign-off); +29.9 ps (flow) | `runs/signoff_1.rst` |
-| hold at FF and SS | >= 0 | **missed**: -50 ps at SS, -39 ps at FF on input ports whose wires lost their parasitics (sign-off); +6.2 ps at FF (flow) | `runs/signoff_1.rst` |
-| register port clock | 100 MHz, asynchronous | constrained, crossings bounded; early check passes | `runs/place_3.rst` |
-| modes | func, shift (16 chains at 100 MHz) | both constrained; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/route_3.rst` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs, early check passes | `runs/place_3.rst` |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, early check passes | `runs/place_3.rst` |
-| utilization, near-square outline | 48% | 47.9% routed, core 381.24 um square | `runs/route_3.rst` |
-| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/place_3.rst` |
-| port-register clock skew | within 50 ps of the mean arrival | 22.1 ps at SS (clock report) | `runs/route_3.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/route_3.rst` |
-| static IR drop | within 3% per rail, 4 mW a macro | **not measured**: power stopped on the port buffers' names | `runs/signoff_1.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +53.6 ps at SS (sign-off); +43.4 ps (flow) | `runs/signoff_3.rst`, `runs/route_4.rst` |
+| hold at FF and SS | >= 0 | met: +7.4 ps at FF, +18.4 ps at SS (sign-off); +7.7 ps at FF alone (flow) | `runs/signoff_3.rst` |
+| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_3.rst` |
+| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_3.rst` |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes | CI on d336a93 |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes | CI on d336a93 |
+| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/route_4.rst` |
+| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement | `runs/route_4.rst` |
+| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/route_4.rst` |
+| port-register clock skew | within 50 ps of the mean arrival | 28.8 ps at SS, 22.6 ps at TT (clock report) | `runs/signoff_3.rst` |
+| clock-pin slew | at most 60 ps at TT | 27.5 ps (clock report) | `runs/signoff_3.rst` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_3.rst` |
+| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.23% on VDD, 1.14% on VSS, 247 mW, supplies ideal at the M9 straps | `runs/signoff_3.rst` |
+| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); 0 router violations | `runs/signoff_3.rst` |
 | request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
@@ -45,21 +52,21 @@ extraction; the others are sign-off's.
 Closed: the specification, interface and design review table; the full RTL,
 frozen; the testbench (twelve runs, with coverage and mutants); the protocol and
 pipeline models; constraints for both modes; synthesis; floorplan, power grid,
-sixteen scan chains, placement, clock trees, routing, fill and GDS; the outline,
-fixed at a 381.24 um core (die 385.56 um square, 148,657 um2) for 48%; the
-project's own checks (scan shift, four-state reset, design figures, clock
-report).
+sixteen scan chains, placement, clock trees, routing, the timing ECO stage, fill
+and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
+148,657 um2) for 48%; the project's own checks (scan shift, four-state reset,
+design figures, clock report), each shown failing on a planted fault.
 
-Open: the sign-off misses listed in `signoff/pending`, and the two changes
-after netlist freeze, whose rules stand in the specification.
+Open: the two functional changes after netlist freeze, whose rules stand in
+the specification, and the hand-off views.
 
 ## Building
 
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: the bench with coverage and mutants, and beside it synthesis, the flow through placement, equivalence of the placed netlist, the floorplan check, scan shift and four-state runs, and the early sign-off check |
-| `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
-| `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run |
+| `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing, the timing ECO stage, fill and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
+| `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 4 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make model` | the protocol model checks (outside CI) |
 
 The project needs the `signoff` command, which is the sign-off, together with
@@ -80,7 +87,12 @@ listed in [tools/README.rst](tools/README.rst).
 - The netlist has 124,408 cells against the requirements' 50,000 and the limits'
   planned 100,000 (within the 1.5 times that sign-off allows). The record of the
   first synthesis gives the causes. Hold repair and port buffers take the routed
-  layout to about 201,000 cells.
+  layout to 206,654 cells.
+- The macros are clocked 42 to 47 ps ahead of the register mean, not the
+  specification's 60 ps, and hold repair puts a buffer in front of 5,144 of the
+  6,360 macro inputs (route_4). The lower placement density that opened the ECO
+  room moved the register trees, and the macro tree's trunk has no buffer left
+  to take out.
 - Two mutants of the CU ingress survive. Both change the write flag of a buffer
   entry that holds a data beat, which nothing reads unless the entry is a control
   beat, so no test can catch them. 28 of 30 mutants and 20 of 20 control mutants
@@ -94,4 +106,10 @@ listed in [tools/README.rst](tools/README.rst).
 - Global routing leaves a few edges over the layer reserve (with free tracks),
   which detailed routing clears; the stage stops only on an edge with no free
   track.
-- CI takes about 19 minutes, most of it the early sign-off check.
+- Hold at FF has 7.4 ps to spare. The flow's route stage times both corners in
+  one session and reads input-port hold up to 11 ps better than sign-off, so
+  the timing ECO stage times FF alone before fill.
+- The whole sign-off run takes about two and a half hours with 12 cores, most
+  of it the slow-corner timing sessions and the DRC deck.
+- CI takes about 22 minutes on a clean clone of d336a93, over the 20 it aims at.
+  The early sign-off check's slow-corner sessions take 17 of them.
