@@ -30,7 +30,12 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
+  # A repair buffer that placement left at the port serves as its port buffer, and is kept out of later
+  # repair, which took the one at cfg_rst_n out again.
   if {!$bare} {
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
     continue
   }
   # The port keeps its net, whose name a netlist gives to the port itself, and the logic moves to a new
