@@ -128,3 +128,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows)
      - 32,440 (cells), 48.3%
      - `signoff_3.rst`
+   * - route_5
+     - 3fe3d4e
+     - GDS, timing ECO stage
+     - +26.9 (extracted by the flow)
+     - 0
+     - +7.5 at FF alone, +17.8 at SS
+     - 1 edge over the reserve, with free tracks
+     - 0
+     - 32,413 (cells), 48.3%
+     - `route_5.rst`

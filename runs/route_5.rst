@@ -1,0 +1,27 @@
+route_5: repair buffers at ports kept
+=====================================
+
+The flow of commit 3fe3d4e was run again from the clock tree on the placement
+of ``route_4``, with repair buffers at ports marked dont-touch in the clock
+stage. A query of the final database finds ``cfg_rst_n`` driving one buffer
+(``BUFx3``) and no other cell, where the layout of ``signoff_3`` had the port on
+the four reset synchronizer flip-flops.
+
+.. code-block:: text
+
+   clock: 4240 ports given a buffer
+   clock: setup 2.9 ps at SS, hold 9.1 ps at SS and 5.0 ps at FF
+   route: repair round, extracted, setup 27.3 ps at SS, hold 17.9 ps at SS and 7.5 ps at FF
+   eco: before, hold 7.5 ps at FF
+   eco: hold met at FF with 4.0 ps to spare, routed database kept
+   final: 205854 cells, 32413 um2 of cells, 396 um2 of taps, 37346 um2 of macros
+   final: utilization 48.3% of a 145344 um2 core
+   final: 0 router violations after fill
+   final: setup 26.9 ps at SS, hold 17.8 ps at SS
+
+Setup at SS came out 16.5 ps lower than in ``route_4`` by the flow's
+extraction, with the same placement. The clock stage's repair and the routes
+that follow it differ once one buffer is held, and no path was read to tell the
+cause. A sign-off run of the electrical and slack checks on this layout was
+started and had not reported when this record was written, so this layout is
+not signed off.
