@@ -15,9 +15,9 @@ commit `b8db726` has had a whole sign-off run in both modes at SS, TT and FF
 crossings, equivalence and the gate-level bench pass. One port, `cfg_rst_n`,
 has no port buffer, which stands in `signoff/pending`; the fix in the clock
 stage is in the flow since, and its layout (`runs/route_5.rst`, commit
-`3fe3d4e`) is not signed off. The run's
-constraint audits, clock, routing, goal, fault and record checks had not
-reported when these figures were written.
+`3fe3d4e`) is not signed off. The run's constraint audits, clock, routing,
+goal, fault and record checks had not reported when these figures were
+written.
 
 ## Targets and results
 
@@ -56,10 +56,13 @@ pipeline models; constraints for both modes; synthesis; floorplan, power grid,
 sixteen scan chains, placement, clock trees, routing, the timing ECO stage, fill
 and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 148,657 um2) for 48%; the project's own checks (scan shift, four-state reset,
-design figures, clock report), each shown failing on a planted fault.
+design figures, clock report), each seen to fail on a planted fault in the
+sign-off's fault list.
 
-Open: the two functional changes after netlist freeze, whose rules stand in
-the specification, and the hand-off views.
+Open: the port buffer at `cfg_rst_n` (in `signoff/pending`, fixed in the flow
+and not yet signed off), the checks of `signoff_3` that had not reported, the
+two functional changes after netlist freeze, whose rules stand in the
+specification, and the hand-off views.
 
 ## Building
 
