@@ -22,6 +22,16 @@ the four reset synchronizer flip-flops.
 Setup at SS came out 16.5 ps lower than in ``route_4`` by the flow's
 extraction, with the same placement. The clock stage's repair and the routes
 that follow it differ once one buffer is held, and no path was read to tell the
-cause. A sign-off run of the electrical and slack checks on this layout was
-started and had not reported when this record was written, so this layout is
-not signed off.
+cause. The sign-off command then ran its electrical and slack checks alone on this
+layout (``--only electrical,slack``, 3 cores, 63 minutes). Both pass: every
+switching port has a buffer, and setup and hold are met in both modes at SS,
+TT and FF, by 41.4 ps of setup and 7.3 ps of hold at the worst.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3742 s
+   PASS  slack        42 of 42 items passed, 3753 s
+   figures: period_ns=1 setup_slack_ns=0.041449 hold_slack_ns=0.00725
+   SIGNOFF PARTIAL saumur_xbar (not signed off)
+
+The other checks have not run on this layout, so it is not signed off.

@@ -14,8 +14,8 @@ commit `b8db726` has had a whole sign-off run in both modes at SS, TT and FF
 (`runs/signoff_3.rst`): setup, hold, IR drop, DRC, LVS, parasitics, power,
 crossings, equivalence and the gate-level bench pass. One port, `cfg_rst_n`,
 has no port buffer, which stands in `signoff/pending`; the fix in the clock
-stage is in the flow since, and its layout (`runs/route_5.rst`, commit
-`3fe3d4e`) is not signed off. The run's constraint audits, clock, routing,
+stage is in the flow since. Its layout (`runs/route_5.rst`, commit `3fe3d4e`)
+passes the electrical and slack checks run alone, and has had no whole run. The run's constraint audits, clock, routing,
 goal, fault and record checks had not reported when these figures were
 written.
 
