@@ -23,7 +23,7 @@ reset run (25 handshake outputs known on the RTL and the routed netlist).
    * - lock
      - N/A in this checkout; ``signoff lock`` passes in the main checkout
    * - sdc, constrained, exceptions, clocks, routing, goals, faults, record
-     - not reported when this record was written: the constraint audits of the slow corner were still running, at about 2,700 of 4,280 ports after an hour
+     - not reported: the constraint audits of the slow corner had not ended when the session's time ran out
 
 .. code-block:: text
 
@@ -53,3 +53,12 @@ buffer dont-touch. That change is not in this layout, and stands in
 
 The lock check had nothing to compare in this run's checkout. ``signoff
 lock`` compares the locked limits in the project's main checkout, and passes.
+
+The slow-corner constraint audits of both modes go port by port, twice, at
+about 1.2 s a port. They began 1 hour 51 minutes into the run, took 2 hours
+13 minutes for the first pass over the 6,455 ports, and had done 60 ports of
+the second when the session's time ran out, about 4 hours 25 minutes into the
+run. The constraint, clock, routing, goal, fault and record checks wait for
+them, so a whole run of this layout takes about 6.5 hours. The early sign-off
+check, which CI runs on each placed netlist, passes the constraint checks
+(``sdc``, ``constrained``, ``exceptions``) with the same SDC files.

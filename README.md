@@ -9,15 +9,16 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 
 ![routed layout](runs/route_4/layout.png)
 
-The design is **not signed off**. The RTL is frozen. The routed layout of
-commit `b8db726` has had a whole sign-off run in both modes at SS, TT and FF
+The design is **not signed off**. The RTL is frozen. A whole sign-off run in
+both modes at SS, TT and FF ran on the routed layout of commit `b8db726`
 (`runs/signoff_3.rst`): setup, hold, IR drop, DRC, LVS, parasitics, power,
-crossings, equivalence and the gate-level bench pass. One port, `cfg_rst_n`,
-has no port buffer, which stands in `signoff/pending`; the fix in the clock
-stage is in the flow since. Its layout (`runs/route_5.rst`, commit `3fe3d4e`)
-passes the electrical and slack checks run alone, and has had no whole run. The run's constraint audits, clock, routing,
-goal, fault and record checks had not reported when these figures were
-written.
+crossings, equivalence and the gate-level bench pass. Its constraint, clock,
+routing, goal, fault and record checks had not reported when the session's
+time ran out, because the slow-corner constraint audits take about four hours
+at this size. One port, `cfg_rst_n`, has no port buffer, which stands in
+`signoff/pending`. The fix in the clock stage is in the flow since, and its
+layout (`runs/route_5.rst`, commit `3fe3d4e`) passes the electrical and slack
+checks run alone, but has had no whole run.
 
 ## Targets and results
 
@@ -113,7 +114,9 @@ listed in [tools/README.rst](tools/README.rst).
 - Hold at FF has 7.4 ps to spare. The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
-- The whole sign-off run takes about two and a half hours with 12 cores, most
-  of it the slow-corner timing sessions and the DRC deck.
+- A whole sign-off run takes about 6.5 hours at this size, so `signoff_3` had
+  not finished its constraint, clock, routing, goal, fault and record checks
+  when the session's time ran out. The slow-corner constraint audits go port
+  by port, twice, at about 1.2 s for each of the 6,455 ports.
 - CI takes about 22 minutes on a clean clone of d336a93, over the 20 it aims at.
   The early sign-off check's slow-corner sessions take 17 of them.
