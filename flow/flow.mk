@@ -108,3 +108,28 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
 # clock figures of the final layout
 clock-report:
 	$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_DIR)/6_final.odb $(PNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/6_final_clock.log 2>&1; status=$$?; grep -E '^(clk|cfg_clk|FAIL|clock report)' $(FLOW_DIR)/6_final_clock.log; exit $$status
+
+# hand-off views
+# Each corner's Liberty and each mode's constraints come from a session of their own, so they run side by side.
+VIEW_DIR = $(BUILD)/views
+VIEW_SESSIONS = SS TT FF func shift
+VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds sdc/saumur_xbar_func.sdc sdc/saumur_xbar_shift.sdc flow/views.tcl
+
+.PHONY: views
+
+views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/views_$(session).log) $(VIEW_DIR)/saumur_xbar.gds $(VIEW_DIR)/saumur_xbar.spef
+	@ls $(VIEW_DIR) | grep -v -E '\.(log|stamp)$$'
+
+$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/6_final.gds flow-inputs
+	$(call update_stamp,$(VIEW_INPUTS))
+
+$(VIEW_DIR)/views_%.log: $(VIEW_DIR)/views.stamp
+	$(FLOW_ENV) VIEW=$* $(PNR) -exit flow/views.tcl > $@.new 2>&1 || (tail -n 20 $@.new; exit 1)
+	grep -E '^views:' $@.new
+	mv $@.new $@
+
+$(VIEW_DIR)/saumur_xbar.gds: $(VIEW_DIR)/views.stamp
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(VIEW_DIR)/saumur_xbar.spef: $(VIEW_DIR)/views.stamp
+	cp $(FLOW_DIR)/6_final.spef $@

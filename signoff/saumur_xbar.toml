@@ -67,6 +67,11 @@ scheme = "qualified"
 from = ["u_regs.read_hold"]
 reason = "read data, loaded before the acknowledge rises and taken in cfg_clk only by the synchronized acknowledge"
 
+# the pin order handed to the top, written by make views
+[[rebuilt]]
+committed = "doc/saumur_xbar_pins.csv"
+built = "build/views/saumur_xbar_pins.csv"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]

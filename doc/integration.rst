@@ -1,0 +1,131 @@
+Saumur-XBAR integration notes
+=============================
+
+Saumur-XBAR is hardened flat as one block, 385.56 um square (148,657 um2), and
+is placed in the shader-engine top as a hard macro. Its ports and their
+protocols are given in the interface specification (*Saumur-XBAR interface*).
+These notes give what the top needs beyond them. Figures come from the routed
+layout of run route_5 and its sign-off run signoff_4 (see ``runs/``).
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout to
+``build/views``. Each corner's timing model is written in a session of its own,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays and hides hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``saumur_xbar.gds``
+     - layout, merged with the standard cells and macros
+   * - ``saumur_xbar.lef``
+     - abstract with the signal pins, the supply pins and an obstruction over every layer
+   * - ``saumur_xbar_SS.lib``, ``saumur_xbar_TT.lib``, ``saumur_xbar_FF.lib``
+     - timing models of functional mode at each corner
+   * - ``saumur_xbar.v``
+     - netlist without taps, fill and decap cells
+   * - ``saumur_xbar_supply.v``
+     - the same netlist with supply connections, for LVS at the top
+   * - ``saumur_xbar.spef``
+     - parasitics of the final layout
+   * - ``saumur_xbar_func.sdc``, ``saumur_xbar_shift.sdc``
+     - the constraints of each mode as signed off, with every object named
+   * - ``saumur_xbar_pins.csv``
+     - the pin order, also kept in ``doc/saumur_xbar_pins.csv``
+
+The timing models leave out the input drivers, the clock uncertainty and the
+5% on-chip variation derate of the block's constraints, which the top applies
+itself. They keep the 10% derate of the macros, which covers their typical-only
+view, so every figure that rests on a macro path is an estimate. The
+constraints carry port budgets against an inner clock pin at the mean arrival,
+so they serve flat timing of the top with the netlist and the parasitics, and
+not timing against the models.
+
+Pins
+----
+
+The pin order lists every signal pin with its edge, layer and centre, edge by
+edge clockwise from the north-west corner. Pins lie on the die edge, 2.16 um
+outside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - ports
+   * - north
+     - 112
+     - M5, M7
+     - ``clk``, ``rst_n``, the register port, ``cfg_clk``, ``cfg_rst_n`` and scan
+   * - east
+     - 2,100
+     - M4, M6
+     - CU ports 4 to 7 from north to south
+   * - south
+     - 2,148
+     - M5, M7
+     - L2 channels 0 to 3 from west to east
+   * - west
+     - 2,100
+     - M4, M6
+     - CU ports 0 to 3 from north to south
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, 1.6 um wide at a
+21.6 um pitch. The abstract obstructs every layer up to M9, so the top reaches
+the straps from above and routes no signal over the block. Static IR drop inside
+the block is counted with the supplies ideal at the straps, and the drop of the
+top's grid down to them adds to it within the 3% that each rail is allowed.
+
+Clocks and timing at the ports
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion delay, SS (min, mean, max)
+     - insertion delay, TT (mean)
+   * - ``clk``
+     - 1 ns
+     - 342.5, 366.4, 391.2 ps
+     - 275.5 ps
+   * - ``cfg_clk``
+     - 10 ns
+     - 200.2, 203.6, 215.0 ps
+     - 153.3 ps
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top gets 500 ps of each cycle at the CU ports, 400 ps at the L2 ports and
+4 ns at the register port, in each direction, measured from a clock edge that
+reaches the neighbouring units' registers at the block's mean insertion delay.
+The top's tree must therefore deliver the neighbours' clocks that much later
+than the edge at the block's clock pins. Port registers sit within 24.8 ps of
+the mean at SS (clock report of route_5).
+
+``rst_n`` and ``cfg_rst_n`` assert asynchronously and reach only the clear pins
+of their reset synchronizers, within 1 ns of the pin. Their release is
+synchronized inside the block, so the top needs no timing for it.
+
+Hold inside the block is met by a small margin at FF (see the README's targets
+table). Flat timing of a hierarchy has read hold inside a block a few
+picoseconds worse than the block alone, so the top should time hold flat with
+the netlist and the parasitics.
+
+Scan
+----
+
+The sixteen chains run from ``scan_in`` to ``scan_out`` at the bit of the same
+number, 3,109 or 3,110 flip-flops each. ``scan_en`` high selects shift, and
+both clocks then run at 100 MHz. Each scan flip-flop inverts the data it
+shifts, and chain 15 ends on the ``cfg_clk`` flip-flops behind a lockup latch,
+so its last stages follow ``cfg_clk`` (specification, Scan).
