@@ -35,3 +35,13 @@ TT and FF, by 41.4 ps of setup and 7.3 ps of hold at the worst.
    SIGNOFF PARTIAL saumur_xbar (not signed off)
 
 The other checks have not run on this layout, so it is not signed off.
+
+The pictures below are the final stage's own, drawn from the layout that
+``make final`` rebuilt from a clean build folder at commit 7ef78a1 (which
+changes no input of the flow since 3fe3d4e), scaled to 600 pixels. That
+rebuild printed the same figures as above, line for line: 205,854 cells, 48.3%
+utilization, 0 router violations, setup 26.9 ps and hold 17.8 ps at SS.
+
+.. image:: route_5/layout.png
+
+.. image:: route_5/congestion.png

@@ -7,7 +7,7 @@ one arbitrated request channel and one broadcast response bus per L2 channel,
 register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 1.0 GHz with 24 `fakeram7_64x256` macros.
 
-![routed layout](runs/route_4/layout.png)
+![routed layout](runs/route_5/layout.png)
 
 The design is **not signed off**. The RTL is frozen. A whole sign-off run in
 both modes at SS, TT and FF ran on the routed layout of commit `b8db726`
