@@ -2,7 +2,11 @@ include = "signoff/saumur_xbar.limits.toml"
 design = "design.json"
 
 # about 200,000 cells after the clock tree and hold repair
-patience = 3
+# The slow-corner constraint audits of the two modes run side by side and go port by port, one
+# session each over all 6,455 ports twice, at about 1.2 s a port. In the whole run signoff_4, at 3
+# (180 minutes), both were stopped: the shift audit had begun its second pass 2 hours 37 minutes in,
+# and the func audit was in its first pass 2 hours 21 minutes in. 7 allows 7 hours for about 5.
+patience = 7
 
 [files]
 synth = "build/synth/saumur_xbar.v"
