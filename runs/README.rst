@@ -138,3 +138,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0
      - 32,413 (cells), 48.3%
      - `route_5.rst`
+   * - signoff_4
+     - 3fe3d4e (layout), 7ef78a1 (run)
+     - whole sign-off, both modes, SS, TT and FF
+     - +41.4
+     - 0
+     - +7.3 at FF, +18.6 at SS
+     - as route_5
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,413 (cells), 48.3%
+     - `signoff_4.rst`
