@@ -9,45 +9,46 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 
 ![routed layout](runs/route_5/layout.png)
 
-The design is **not signed off**. The RTL is frozen. A whole sign-off run in
-both modes at SS, TT and FF ran on the routed layout of commit `b8db726`
-(`runs/signoff_3.rst`): setup, hold, IR drop, DRC, LVS, parasitics, power,
-crossings, equivalence and the gate-level bench pass. Its constraint, clock,
-routing, goal, fault and record checks had not reported when the session's
-time ran out, because the slow-corner constraint audits take about four hours
-at this size. One port, `cfg_rst_n`, has no port buffer, which stands in
-`signoff/pending`. The fix in the clock stage is in the flow since, and its
-layout (`runs/route_5.rst`, commit `3fe3d4e`) passes the electrical and slack
-checks run alone, but has had no whole run.
+The design is **not signed off**. The RTL is frozen. The whole sign-off run
+`signoff_4` of the routed layout `route_5` (flow of commit `3fe3d4e`), in both
+modes at SS, TT and FF, is recorded in `runs/signoff_4.rst` with what it has
+reported: 26 checks pass, among them setup and hold at every corner in both
+modes, port buffers, IR drop, DRC, the router's rules, LVS, parasitics, power,
+crossings, equivalence, the gate-level bench, the goals and the planted faults.
+Four fail with one cause: the slow-corner constraint audits, which need about
+5 hours at this size, were stopped by the 3-hour time-out of the
+configuration, so the constraint checks (`sdc`, `constrained`, `exceptions`)
+and the clock check judged nothing. They stand in `signoff/pending`. The
+time-out is now 7 hours, and that has not yet had a whole run.
 
 ## Targets and results
 
-Figures come from the routed layout of commit `b8db726` (run `route_4`) and its
-whole sign-off run (`runs/signoff_3.rst`), except where the last column names
-another run. Slacks marked "flow" are the flow's own extraction; the others are
+Figures come from the routed layout of commit `3fe3d4e` (run `route_5`) and
+its whole sign-off run at commit `7ef78a1` (`runs/signoff_4.rst`), except where
+the last column names another run. Slacks marked "flow" are the flow's own extraction; the others are
 sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +53.6 ps at SS (sign-off); +43.4 ps (flow) | `runs/signoff_3.rst`, `runs/route_4.rst` |
-| hold at FF and SS | >= 0 | met: +7.4 ps at FF, +18.4 ps at SS (sign-off); +7.7 ps at FF alone (flow) | `runs/signoff_3.rst` |
-| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_3.rst` |
-| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_3.rst` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes | CI on d336a93 |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes | CI on d336a93 |
-| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/route_4.rst` |
-| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement | `runs/route_4.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS (sign-off); +26.9 ps (flow) | `runs/signoff_4.rst`, `runs/route_5.rst` |
+| hold at FF and SS | >= 0 | met: +7.3 ps at FF, +18.6 ps at SS (sign-off); +7.5 ps at FF alone (flow) | `runs/signoff_4.rst`, `runs/route_5.rst` |
+| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_4.rst` |
+| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_4.rst` |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on d336a93, `runs/signoff_4.rst` |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on d336a93, `runs/signoff_4.rst` |
+| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/signoff_4.rst` |
+| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (the placement of route_5 too) | `runs/route_4.rst` |
 | pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/route_4.rst` |
-| port-register clock skew | within 50 ps of the mean arrival | 28.8 ps at SS, 22.6 ps at TT (clock report) | `runs/signoff_3.rst` |
-| clock-pin slew | at most 60 ps at TT | 27.5 ps (clock report) | `runs/signoff_3.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_3.rst` |
-| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.23% on VDD, 1.14% on VSS, 247 mW, supplies ideal at the M9 straps | `runs/signoff_3.rst` |
-| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); 0 router violations | `runs/signoff_3.rst` |
+| port-register clock skew | within 50 ps of the mean arrival | 24.8 ps at SS, 19.4 ps at TT (clock report); the sign-off clock check was stopped by its time-out (pending) | `runs/signoff_4.rst` |
+| clock-pin slew | at most 60 ps at TT | 27.4 ps (clock report) | `runs/signoff_4.rst` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_4.rst` |
+| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | `runs/signoff_4.rst` |
+| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | `runs/signoff_4.rst` |
 | request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
 | zero-load latency, response | <= 7 cycles | 4 | bench `latency` |
-| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,408 cells at synthesis | `runs/synth_1.rst` |
+| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis), 205,854 placed | `runs/signoff_4.rst`, `runs/synth_1.rst` |
 
 ## Status
 
@@ -60,10 +61,10 @@ and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 design figures, clock report), each seen to fail on a planted fault in the
 sign-off's fault list.
 
-Open: the port buffer at `cfg_rst_n` (in `signoff/pending`, fixed in the flow
-and not yet signed off), the checks of `signoff_3` that had not reported, and
-the two functional changes after netlist freeze, whose rules stand in the
-specification. The hand-off views of the base layout are made by `make views`.
+Open: the constraint and clock checks of the whole sign-off run, stopped by the
+time-out (in `signoff/pending`), and the two functional changes after netlist freeze, whose
+rules stand in the specification. The hand-off views of the final layout are
+made by `make views` (`doc/integration.rst`).
 
 ## Building
 
@@ -95,7 +96,7 @@ listed in [tools/README.rst](tools/README.rst).
 - The netlist has 124,408 cells against the requirements' 50,000 and the limits'
   planned 100,000 (within the 1.5 times that sign-off allows). The record of the
   first synthesis gives the causes. Hold repair and port buffers take the routed
-  layout to 206,654 cells.
+  layout to 205,854 cells (route_5).
 - The macros are clocked 42 to 47 ps ahead of the register mean, not the
   specification's 60 ps, and hold repair puts a buffer in front of 5,144 of the
   6,360 macro inputs (route_4). The lower placement density that opened the ECO
@@ -114,12 +115,14 @@ listed in [tools/README.rst](tools/README.rst).
 - Global routing leaves a few edges over the layer reserve (with free tracks),
   which detailed routing clears; the stage stops only on an edge with no free
   track.
-- Hold at FF has 7.4 ps to spare. The flow's route stage times both corners in
+- Hold at FF has 7.3 ps to spare (signoff_4). The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
-- A whole sign-off run takes about 6.5 hours at this size, so `signoff_3` had
-  not finished its constraint, clock, routing, goal, fault and record checks
-  when the session's time ran out. The slow-corner constraint audits go port
-  by port, twice, at about 1.2 s for each of the 6,455 ports.
+- A whole sign-off run takes about 7 hours at this size, and 20 minutes more to
+  rebuild the layout on a new machine. The slow-corner constraint audits go
+  port by port, twice, at about 1.2 s for each of the 6,455 ports, and take
+  about 5 hours. In `signoff_4` the configuration's 3-hour time-out stopped
+  them, so the constraint and clock checks are not yet judged on a routed
+  layout.
 - CI takes about 22 minutes on a clean clone of d336a93, over the 20 it aims at.
   The early sign-off check's slow-corner sessions take 17 of them.
