@@ -34,8 +34,8 @@ sign-off's.
 | hold at FF and SS | >= 0 | met: +7.3 ps at FF, +18.6 ps at SS (sign-off); +7.5 ps at FF alone (flow) | `runs/signoff_4.rst`, `runs/route_5.rst` |
 | register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_4.rst` |
 | modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_4.rst` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on d336a93, `runs/signoff_4.rst` |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on d336a93, `runs/signoff_4.rst` |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on 597e6fd, `runs/signoff_4.rst` |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on 597e6fd, `runs/signoff_4.rst` |
 | utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/signoff_4.rst` |
 | ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (the placement of route_5 too) | `runs/route_4.rst` |
 | pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/route_4.rst` |
@@ -124,5 +124,5 @@ listed in [tools/README.rst](tools/README.rst).
   about 5 hours. In `signoff_4` the configuration's 3-hour time-out stopped
   them, so the constraint and clock checks are not yet judged on a routed
   layout.
-- CI takes about 22 minutes on a clean clone of d336a93, over the 20 it aims at.
-  The early sign-off check's slow-corner sessions take 17 of them.
+- CI takes about 24 minutes (23.5 on a clean clone of 597e6fd), over the 20 it
+  aims at. The early sign-off check takes about 20 of them.
