@@ -16,7 +16,7 @@ reported: 26 checks pass, among them setup and hold at every corner in both
 modes, port buffers, IR drop, DRC, the router's rules, LVS, parasitics, power,
 crossings, equivalence, the gate-level bench, the goals and the planted faults.
 Four fail with one cause: the slow-corner constraint audits, which need about
-5 hours at this size, were stopped by the 3-hour time-out of the
+5 hours at this size by the pace of their first pass, were stopped by the 3-hour time-out of the
 configuration, so the constraint checks (`sdc`, `constrained`, `exceptions`)
 and the clock check judged nothing. They stand in `signoff/pending`. The
 time-out is now 7 hours, and that has not yet had a whole run.
@@ -59,7 +59,8 @@ sixteen scan chains, placement, clock trees, routing, the timing ECO stage, fill
 and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 148,657 um2) for 48%; the project's own checks (scan shift, four-state reset,
 design figures, clock report), each seen to fail on a planted fault in the
-sign-off's fault list.
+sign-off's fault list; the whole sign-off run of the routed layout
+(`signoff_4`), with its misses in `signoff/pending`; the hand-off views.
 
 Open: the constraint and clock checks of the whole sign-off run, stopped by the
 time-out (in `signoff/pending`), and the two functional changes after netlist freeze, whose
