@@ -76,3 +76,7 @@ max = 7
 [[goal]]
 figure = "bench_rsp_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 148657
