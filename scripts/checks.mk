@@ -19,6 +19,6 @@ design-figures:
 	FIGURES_DEF=$(FIGURES_DEF) FLOW_HOME=$(FLOW_HOME) $(PNR) -exit -no_init scripts/design_figures.tcl
 
 # planted fault for the clock report, used by the sign-off's fault list: it damages the final database
-# of a copy of the project (see tests/faults/late_port_clock.tcl)
+# of a copy of the project (see tests/cases/late_port_clock.tcl)
 late-port-clock-fault:
-	$(PNR) -exit -no_init tests/faults/late_port_clock.tcl
+	$(PNR) -exit -no_init tests/cases/late_port_clock.tcl

@@ -14,7 +14,7 @@ fail() {
 [ -n "${SIM_GATE:-}" ] || fail "SIM_GATE names no simulator"
 command -v ${SIM_GATE%% *} > /dev/null || fail "simulator ${SIM_GATE%% *} not found"
 command -v python3 > /dev/null || fail "python3 not found"
-for file in "$netlist" "$chain_list" sim/fakeram7_64x256.sv tests/scan_shift_tb.sv; do
+for file in "$netlist" "$chain_list" sim/fakeram7_64x256.sv tests/cases/scan_shift_tb.sv; do
   [ -s "$file" ] || fail "$file not found"
 done
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -113,7 +113,7 @@ cat "$work/trace.log"
 # shift through every chain
 {
   ls "$work"/cells/*.v
-  realpath sim/fakeram7_64x256.sv "$netlist" tests/scan_shift_tb.sv
+  realpath sim/fakeram7_64x256.sv "$netlist" tests/cases/scan_shift_tb.sv
 } > "$work/files.f"
 start=$(date +%s)
 $SIM_GATE "$work/files.f" +chains="$(realpath "$work/chains.txt")" > "$work/sim.log" 2>&1

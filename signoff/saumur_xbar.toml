@@ -85,26 +85,26 @@ reason = "lockup latch between the clk and cfg_clk parts of the last scan chain,
 # copy of the project or of its built files, and the command is the check as make runs it.
 [[fault]]
 name = "stuck_scan_enable"
-build = "tests/faults/stuck_scan_enable.sh build/flow/6_final.v"
+build = "tests/cases/stuck_scan_enable.sh build/flow/6_final.v"
 command = "make scan-shift SCAN_NETLIST=build/flow/6_final.v"
 says = "FAIL scan shift"
 needs = ["build/flow/6_final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
-patch = "tests/faults/rob_valid_no_reset.patch"
+patch = "tests/cases/rob_valid_no_reset.patch"
 command = "make reset-x RESET_NETLIST="
 says = "FAIL reset x"
 
 [[fault]]
 name = "macro_off_track"
-build = "tests/faults/macro_off_track.sh build/flow/3_place.def"
+build = "tests/cases/macro_off_track.sh build/flow/3_place.def"
 command = "make check-floorplan"
 says = "FAIL macro_track_phase"
 needs = ["build/flow/3_place.def"]
 
 [[fault]]
 name = "slvt_heavy"
-build = "tests/faults/slvt_heavy.sh build/flow/6_final.def"
+build = "tests/cases/slvt_heavy.sh build/flow/6_final.def"
 command = "make design-figures FIGURES_DEF=build/flow/6_final.def"
 says = "FAIL slvt share"
 needs = ["build/flow/6_final.def"]
