@@ -157,6 +157,7 @@ module saumur_xbar_tb;
 
   // run settings
   string test_name;
+  string revision;
   int seed;
   real period_ns;
   real cfg_period_ns;
@@ -298,6 +299,7 @@ module saumur_xbar_tb;
   always @(posedge clk) begin
     bit [NUM_PORTS-1:0] req_taken;
     bit [NUM_CHANNELS-1:0] rsp_taken;
+    bit [NUM_CHANNELS-1:0] credits_short;
     int answered;
     request_entry entry;
     int port;
@@ -376,11 +378,13 @@ module saumur_xbar_tb;
 
       // l2 ports
       answered = 0;
+      credits_short = '0;
       for (int m = 0; m < NUM_CHANNELS; m++) begin
         if (first_rsp_ready[m] < 0 && l2_rsp_ready[m]) begin
           first_rsp_ready[m] = int'(cycle - release_cycle);
         end
         entry = null;
+        credits_short[m] = l2[m].credits_held() < 2 && model.channel_busy(m);
         if (write_beats_due[m] > 0) begin
           if (check_write_spacing && !l2_req_valid[m]) begin
             model.error($sformatf("channel %0d: gap between the beats of a write with credits in hand", m));
@@ -412,7 +416,7 @@ module saumur_xbar_tb;
               if (grants_since[port] > max_write_wait) begin
                 max_write_wait = grants_since[port];
               end
-              if (grants_since[port] > NUM_PORTS - 1) begin
+              if (grants_since[port] > model.loss_bound()) begin
                 model.error($sformatf("channel %0d: write of port %0d granted after %0d other packets",
                                       m, port, grants_since[port]));
               end
@@ -439,6 +443,7 @@ module saumur_xbar_tb;
         l2_rsp_data[m] <= l2[m].rsp_data;
         l2_rsp_side[m] <= l2[m].rsp_side;
       end
+      model.arbitration_step(credits_short);
 
       // window end
       if (window_state == WINDOW_OPEN) begin
@@ -582,6 +587,9 @@ module saumur_xbar_tb;
   task automatic write_register(bit [7:0] address, bit [31:0] data);
     bit [31:0] ignored;
     bit completed;
+    if (address == REG_PORT_ENABLE) begin
+      model.enable_pending = 1;
+    end
     // a raised slot limit may act before the acknowledge
     if (address[7:3] == REG_SLOT_LIMIT[7:3] && data >= 1 && data <= 64 && data > model.slot_limit[address[2:0]]) begin
       model.write_register(address, data);
@@ -631,7 +639,7 @@ module saumur_xbar_tb;
     end
     if (every_address) begin
       expect_idle_register(REG_PORT_ENABLE);
-      expect_idle_register(REG_RESERVED);
+      expect_idle_register(REG_UNEXPECTED);
       for (int p = 0; p < NUM_PORTS; p++) begin
         expect_idle_register(REG_SLOT_LIMIT + p);
         expect_idle_register(REG_DROPPED + p);
@@ -727,6 +735,7 @@ module saumur_xbar_tb;
       cu[p].rsp_ready_percent = 100;
     end
     l2_timing(20, 7, 0, 0);
+    model.mirror_on = 1;
     start();
     foreach (cu[p]) begin
       cu[p].generate_traffic = 1;
@@ -746,6 +755,7 @@ module saumur_xbar_tb;
     int request_latency;
     int response_latency;
     l2_timing(3, 5, 0, 0);
+    model.mirror_on = 1;
     start();
     cycles(20);
     model.clear_latency();
@@ -772,6 +782,7 @@ module saumur_xbar_tb;
   // addresses spread over the channels, rate reported only
   task automatic test_random();
     l2_timing(4, 56, 20, 0);
+    model.mirror_on = 1;
     start();
     traffic(0, 25, 100);
     foreach (cu[p]) begin
@@ -952,7 +963,7 @@ module saumur_xbar_tb;
     end
 
     // writes to read-only and unused addresses
-    write_register(REG_RESERVED, 32'hFFFF_FFFF);
+    write_register(REG_UNEXPECTED, 32'hFFFF_FFFF);
     write_register(REG_OUTSTANDING + 3, 32'h55);
     write_register(REG_DROPPED + 2, 7);
     write_register(REG_STRAY + 1, 9);
@@ -1369,6 +1380,19 @@ module saumur_xbar_tb;
     check_idle_registers(0);
   endtask
 
+  // write losses in a row, as counted from the l2 ports
+  function automatic void report_losses();
+    $display("write losses in a row at most %0d, %0d, %0d and %0d on channels 0 to 3 (bound %0d); %0d writes judged, %0d of them exactly, %0d not judged",
+             model.max_losses[0], model.max_losses[1], model.max_losses[2], model.max_losses[3], model.loss_bound(),
+             model.writes_judged, model.writes_exact, model.writes_open);
+    if (model.mirror_on) begin
+      $display("%0d grants predicted by the arbitration mirror", model.mirror_grants);
+      if (model.mirror_grants == 0) begin
+        model.error("the arbitration mirror judged no grant");
+      end
+    end
+  endfunction
+
   initial begin
     // pins at rest
     rst_n = 1'b1;
@@ -1428,15 +1452,22 @@ module saumur_xbar_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
     random = new(64'(seed));
     model = new();
+    model.revision_b = revision == "b";
     foreach (cu[p]) begin
       cu[p] = new(p, random);
     end
     foreach (l2[m]) begin
       l2[m] = new(m, random, model);
     end
-    $display("test %s, seed %0d", test_name, seed);
+    $display("test %s, seed %0d, revision %s", test_name, seed, revision);
+    if (revision != "base" && revision != "b") begin
+      model.error($sformatf("unknown revision %s", revision));
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -1452,6 +1483,7 @@ module saumur_xbar_tb;
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
 
+    report_losses();
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");

@@ -218,7 +218,7 @@ package xbar_l2_model;
 
       // flood beats, one per cycle
       if (rsp_taken && flood_offered) begin
-        model.dropped[flood_port]++;
+        model.drop_response(flood_port);
         flood_left--;
         flood_offered = 0;
         rsp_valid = 0;
@@ -231,7 +231,7 @@ package xbar_l2_model;
       if (rsp_taken && offered != null) begin
         beat = offered.next_beat;
         if (offered.injected) begin
-          model.dropped[offered.port]++;
+          model.drop_response(offered.port);
         end else begin
           offered.read.rsp_accepted[beat] = 1;
           offered.read.rsp_accept_cycle[beat] = model.cycle;
