@@ -197,6 +197,12 @@ module saumur_xbar_tb;
   int watched_writes;
   int max_write_wait;
 
+  // grant sequence on one channel
+  int sequence_channel;
+  int sequence_grants [NUM_PORTS];
+  int write_run;
+  int max_write_run;
+
   // disabled ports
   bit [NUM_PORTS-1:0] grant_forbidden;
   longint forbidden_after [NUM_PORTS];
@@ -407,6 +413,13 @@ module saumur_xbar_tb;
         if (entry != null && entry.control) begin
           port = entry.port;
           packets_seen[port]++;
+          if (m == sequence_channel) begin
+            sequence_grants[port]++;
+            write_run = entry.write ? write_run + 1 : 0;
+            if (write_run > max_write_run) begin
+              max_write_run = write_run;
+            end
+          end
           if (grant_forbidden[port] && cycle > forbidden_after[port]) begin
             model.error($sformatf("channel %0d: packet of disabled port %0d", m, port));
           end
@@ -1393,6 +1406,248 @@ module saumur_xbar_tb;
     end
   endfunction
 
+  function automatic loss_record find_losses(int port);
+    foreach (model.losses[i]) begin
+      if (model.losses[i].port == port) begin
+        return model.losses[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // the next write of a port, counted exactly
+  task automatic expect_losses(int port, int count);
+    loss_record result;
+    int waited;
+    waited = 0;
+    result = find_losses(port);
+    while (result == null && waited < 500) begin
+      cycles(1);
+      waited++;
+      result = find_losses(port);
+    end
+    if (result == null) begin
+      model.error($sformatf("write of port %0d never reached its channel", port));
+    end else if (!result.judged || result.low != result.high) begin
+      model.error($sformatf("losses of the write of port %0d not counted exactly (%0d to %0d)", port, result.low, result.high));
+    end else if (result.low != count) begin
+      model.error($sformatf("write of port %0d lost %0d times in a row, expected %0d", port, result.low, count));
+    end
+  endtask
+
+  // read-before-write priority and the loss bound
+  task automatic test_read_priority();
+    int writes;
+    int fewest;
+    int most;
+    bit [NUM_PORTS-1:0] writers;
+    l2_timing(4, 8, 0, 0);
+    foreach (cu[p]) begin
+      cu[p].channel_mode = CHANNEL_FIXED;
+      cu[p].write_every = 0;
+      cu[p].write_percent = 0;
+      cu[p].gap_percent = 0;
+      cu[p].rsp_ready_percent = 100;
+    end
+    model.mirror_on = 1;
+    start();
+
+    // lone write behind the reads of the port before it, in bursts that stay clear of the slot limit
+    cu[2].fixed_channel = 1;
+    for (int i = 0; i < 3; i++) begin
+      model.losses.delete();
+      cu[2].packets_left = 24;
+      cu[2].generate_traffic = 1;
+      cycles(10);
+      cu[3].push_write(1);
+      expect_losses(3, model.revision_b ? URGENT_LOSSES : 0);
+      drain(1000);
+    end
+    cu[2].packets_left = -1;
+
+    // two writers among six readers on one channel
+    writers = 8'h22;
+    foreach (cu[p]) begin
+      cu[p].fixed_channel = 2;
+      cu[p].write_percent = writers[p] ? 100 : 0;
+      cu[p].generate_traffic = 1;
+    end
+    model.losses.delete();
+    sequence_grants = '{default: 0};
+    write_run = 0;
+    max_write_run = 0;
+    sequence_channel = 2;
+    cycles(1500);
+    sequence_channel = -1;
+    stop_traffic();
+    writes = 0;
+    fewest = 1000;
+    most = 0;
+    foreach (model.losses[i]) begin
+      if (model.losses[i].channel == 2) begin
+        writes++;
+        if (!model.losses[i].judged || model.losses[i].low != model.losses[i].high) begin
+          model.error($sformatf("losses of a write of port %0d not counted exactly", model.losses[i].port));
+        end
+        fewest = (model.losses[i].low < fewest) ? model.losses[i].low : fewest;
+        most = (model.losses[i].low > most) ? model.losses[i].low : most;
+      end
+    end
+    $display("channel 2: %0d writes lost %0d to %0d times in a row, at most %0d write grants in a row",
+             writes, fewest, most, max_write_run);
+    foreach (sequence_grants[p]) begin
+      if (sequence_grants[p] < 20) begin
+        model.error($sformatf("port %0d granted only %0d times on channel 2", p, sequence_grants[p]));
+      end
+    end
+    if (max_write_run > 2) begin
+      model.error($sformatf("%0d write grants in a row shut the reads out", max_write_run));
+    end
+    if (model.revision_b && fewest < URGENT_LOSSES) begin
+      model.error($sformatf("a write won after %0d losses while reads were offered", fewest));
+    end
+    drain(2000);
+
+    // the bound: seven writers reach four behind the reads of port 0
+    foreach (cu[p]) begin
+      cu[p].fixed_channel = 0;
+      cu[p].write_percent = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      model.losses.delete();
+      cu[0].packets_left = 40;
+      cu[0].generate_traffic = 1;
+      cycles(10);
+      for (int p = 1; p < NUM_PORTS; p++) begin
+        cu[p].push_write(0);
+      end
+      for (int p = 1; p < NUM_PORTS; p++) begin
+        expect_losses(p, model.revision_b ? URGENT_LOSSES + p - 1 : p - 1);
+      end
+      drain(1000);
+    end
+    cu[0].packets_left = -1;
+
+    // full offered load, ports M and M+4 on channel M and then every port on one channel
+    foreach (model.max_losses[m]) begin
+      model.max_losses[m] = 0;
+    end
+    foreach (cu[p]) begin
+      cu[p].fixed_channel = p % NUM_CHANNELS;
+      cu[p].write_every = 4;
+      cu[p].generate_traffic = 1;
+    end
+    cycles(2000);
+    $display("full load, ports M and M+4 on channel M: write losses in a row at most %0d, %0d, %0d and %0d",
+             model.max_losses[0], model.max_losses[1], model.max_losses[2], model.max_losses[3]);
+    for (int m = 0; m < NUM_CHANNELS; m++) begin
+      model.max_losses[m] = 0;
+      foreach (cu[p]) begin
+        cu[p].fixed_channel = m;
+      end
+      cycles(600);
+      $display("full load, every port on channel %0d: write losses in a row at most %0d", m, model.max_losses[m]);
+    end
+    drain(3000);
+    check_idle_registers(0);
+  endtask
+
+  task automatic wait_injected();
+    int waited;
+    waited = 0;
+    while (waited < 1000 && (l2[0].inject.size() + l2[1].inject.size() + l2[2].inject.size() + l2[3].inject.size()) != 0) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 1000) begin
+      model.error("injected response beats were not taken");
+    end
+    cycles(20);
+  endtask
+
+  // sticky flags of dropped response beats
+  task automatic test_unexpected_flag();
+    read_record second;
+    int waited;
+    l2_timing(4, 20, 0, 0);
+    start();
+
+    // traffic on ports 1 and 5 alone, so that port 6 has no read outstanding
+    foreach (cu[p]) begin
+      cu[p].channel_mode = CHANNEL_FIXED;
+      cu[p].write_every = 0;
+      cu[p].write_percent = 25;
+      cu[p].gap_percent = 30;
+      cu[p].rsp_ready_percent = 100;
+    end
+    cu[1].fixed_channel = 2;
+    cu[5].fixed_channel = 3;
+    cu[1].generate_traffic = 1;
+    cu[5].generate_traffic = 1;
+    cycles(200);
+    expect_idle_register(REG_UNEXPECTED);
+
+    // response to a slot that is not outstanding
+    l2[0].push_injected(6, 10, 0, 0, random.beat());
+    wait_injected();
+    expect_idle_register(REG_UNEXPECTED);
+
+    // zeros and the other ports' bits leave the flag
+    write_register(REG_UNEXPECTED, 32'h0);
+    expect_idle_register(REG_UNEXPECTED);
+    write_register(REG_UNEXPECTED, 32'hFFFF_FFBF);
+    expect_idle_register(REG_UNEXPECTED);
+    write_register(REG_UNEXPECTED, 32'h40);
+    expect_idle_register(REG_UNEXPECTED);
+
+    // duplicate beat while an older read holds the line back
+    l2[0].hold = 1;
+    cu[6].push_read(0);
+    cu[6].push_read(1);
+    waited = 0;
+    while (waited < 500 && !(model.pending[6].size() == 2 && model.pending[6][1].rsp_accepted[1] && model.pending[6][0].at_l2)) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 500) begin
+      model.error("setup of the duplicate response failed");
+    end else begin
+      second = model.pending[6][1];
+      l2[2].push_injected(6, second.slot, 1, 1, random.beat());
+      wait_injected();
+      expect_idle_register(REG_UNEXPECTED);
+      if (model.pending[6].size() != 2) begin
+        model.error("port 6 delivered a line past its oldest read");
+      end
+    end
+    l2[0].hold = 0;
+    cycles(100);
+    write_register(REG_UNEXPECTED, 32'h40);
+    expect_idle_register(REG_UNEXPECTED);
+
+    // two flags, each cleared alone
+    l2[1].push_injected(6, 40, 0, 1, random.beat());
+    l2[3].push_injected(3, 20, 1, 1, random.beat());
+    wait_injected();
+    expect_idle_register(REG_UNEXPECTED);
+    write_register(REG_UNEXPECTED, 32'h40);
+    expect_idle_register(REG_UNEXPECTED);
+    l2[2].push_injected(6, 41, 0, 0, random.beat());
+    wait_injected();
+    write_register(REG_UNEXPECTED, 32'h08);
+    expect_idle_register(REG_UNEXPECTED);
+    $display("dropped beats %0d at port 6 and %0d at port 3, flags %02h", model.dropped[6], model.dropped[3], model.unexpected);
+
+    // a flag left set is cleared by the core reset
+    drain(3000);
+    check_idle_registers(1);
+    assert_core_reset();
+    release_core_reset(20);
+    cycles(30);
+    expect_idle_register(REG_UNEXPECTED);
+    expect_idle_register(REG_DROPPED + 6);
+  endtask
+
   initial begin
     // pins at rest
     rst_n = 1'b1;
@@ -1423,6 +1678,9 @@ module saumur_xbar_tb;
     window_cycles = 0;
     window_overlap = 0;
     watch_rsp_port = -1;
+    sequence_channel = -1;
+    write_run = 0;
+    max_write_run = 0;
     watch_writes = 0;
     watch_port = 0;
     watch_channel = 0;
@@ -1480,6 +1738,8 @@ module saumur_xbar_tb;
       "backpressure": test_backpressure();
       "errors": test_errors();
       "stream": test_stream();
+      "read_priority": test_read_priority();
+      "unexpected_flag": test_unexpected_flag();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
 
