@@ -17,7 +17,7 @@ package xbar_ref_model;
   localparam int URGENT_LOSSES = 4;
   localparam int BASE_LOSS_BOUND = NUM_PORTS - 1;
   localparam int REVISION_B_LOSS_BOUND = URGENT_LOSSES + NUM_PORTS - 2;
-  localparam int GRANT_HISTORY = 64;
+  localparam int GRANT_HISTORY = 256;
 
   // beat kinds
   localparam bit [1:0] KIND_RESERVED = 2'd0;
@@ -175,6 +175,7 @@ package xbar_ref_model;
     packet_record last_packet [NUM_PORTS];
     packet_record history [NUM_CHANNELS][$];
     packet_record seen [NUM_CHANNELS];
+    packet_record deferred [$];
     loss_record losses [$];
     int max_losses [NUM_CHANNELS];
     int writes_judged;
@@ -264,6 +265,7 @@ package xbar_ref_model;
         write_left[m] = 0;
         history[m].delete();
         seen[m] = null;
+        deferred.delete();
         last_grant[m] = NUM_PORTS - 1;
         open_edge[m] = 0;
       end
@@ -422,13 +424,26 @@ package xbar_ref_model;
       if (history[channel].size() > GRANT_HISTORY) begin
         void'(history[channel].pop_front());
       end
-      if (packet.write) begin
-        count_losses(channel, packet);
-      end
       seen[channel] = packet;
 
-      // the previous packet is needed only up to this grant, and the chain would keep every packet
-      packet.previous = null;
+      // A write whose port's previous packet is still on its way to another channel is counted once
+      // that packet is seen. The previous packet is needed only up to then, and the chain would keep
+      // every packet.
+      if (packet.write && start_high(packet) < 0) begin
+        deferred.push_back(packet);
+      end else begin
+        if (packet.write) begin
+          count_losses(packet.channel, packet);
+        end
+        packet.previous = null;
+      end
+      for (int i = deferred.size() - 1; i >= 0; i--) begin
+        if (deferred[i].previous == packet) begin
+          count_losses(deferred[i].channel, deferred[i]);
+          deferred[i].previous = null;
+          deferred.delete(i);
+        end
+      end
     endfunction
 
     // A write is offered from the later of its ready edge and the edge after its port's previous
@@ -493,6 +508,7 @@ package xbar_ref_model;
       loss_record result;
       longint earliest;
       longint latest;
+      int position;
 
       result = new();
       result.port = packet.port;
@@ -502,8 +518,18 @@ package xbar_ref_model;
       earliest = start_low(packet);
       latest = start_high(packet);
 
-      // the packet itself is the last entry
-      for (int i = history[channel].size() - 2; i >= 0; i--) begin
+      // grants before the write in the channel's order
+      position = -1;
+      for (int i = history[channel].size() - 1; i >= 0; i--) begin
+        if (history[channel][i] == packet) begin
+          position = i;
+          break;
+        end
+      end
+      if (position < 0) begin
+        result.judged = 0;
+      end
+      for (int i = position - 1; i >= 0; i--) begin
         other = history[channel][i];
         if (other.grant_high < earliest) begin
           break;
@@ -771,7 +797,7 @@ package xbar_ref_model;
         if (packet == null) begin
           continue;
         end
-        if (mirror_on && packet.write && packet.losses.judged) begin
+        if (mirror_on && packet.losses != null && packet.losses.judged) begin
           if (streak[packet.port] < packet.losses.low || streak[packet.port] > packet.losses.high) begin
             error($sformatf("channel %0d: write of port %0d lost %0d times by the mirror, %0d to %0d by the bounds",
                             m, packet.port, streak[packet.port], packet.losses.low, packet.losses.high));
