@@ -1,7 +1,12 @@
 lassign $argv out_dir sdc_file file_list
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set_thread_count 8
+# 8 threads unless SYNTH_THREADS pins another count, for runs beside a long job
+set thread_count 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set thread_count $::env(SYNTH_THREADS)
+}
+set_thread_count $thread_count
 
 # slow corner, lvt first, macro last
 foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz} {
