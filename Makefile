@@ -5,6 +5,7 @@ CONFIG = signoff/saumur_xbar.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 
