@@ -7,8 +7,9 @@ const
   L2_BUFFER: 1;
   ECO: true;
 
-  -- losses of a complete write at a head before it is granted
-  LOSS_BOUND: 4;
+  -- losses of a complete write at a head before it is granted with the ECO, four until its
+  -- count saturates and then one for each port between the last grant and the writer
+  LOSS_BOUND: 4 + PORTS - 2;
 
 type
   port_t: 0..PORTS-1;
@@ -38,7 +39,7 @@ type
     limit: 1..SLOTS;
     enable: boolean;
     losses: 0..LOSS_BOUND+1;
-    eco_count: 0..7;
+    eco_count: 0..4;
   end;
 
   cu_t: record
@@ -178,7 +179,7 @@ begin
     return round_robin(c, false);
   end;
   any_read := exists p: port_t do offers(p, c) & ingress[p].entry[0].kind = READ end;
-  starved := exists p: port_t do offers_write(p, c) & ingress[p].eco_count >= 4 end;
+  starved := exists p: port_t do offers_write(p, c) & ingress[p].eco_count = 4 end;
   if any_read & !starved then
     return round_robin(c, true);
   end;
