@@ -6,6 +6,7 @@ CONFIG = signoff/saumur_xbar.toml
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include tb/bench.mk
 -include model/model.mk
 include scripts/checks.mk
 

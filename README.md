@@ -76,6 +76,7 @@ made by `make views` (`doc/integration.rst`).
 | `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 4 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the final layout in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the pin order |
 | `make model` | the protocol model checks (outside CI) |
+| `make bench-b` | the RTL of revision B (`make rtl-b`) and every run of its testbench on it in the simulator: the runs of `design_b.json` and the seed-2 repeats of the base runs (outside CI) |
 
 The project needs the `signoff` command, which is the sign-off, together with
 Verilator, OpenROAD, KLayout and rumur. The synthesis, place-and-route,
