@@ -8,6 +8,11 @@ that asked, in the order in which that port issued its reads. Writes are posted
 and get no response. A register port on its own clock sets port enables and
 slot limits and reads status.
 
+The block ships as two revisions with the same top module and ports, the base
+and revision B. Revision B grants reads ahead of writes on each channel (see
+Arbitration) and has unexpected-response flags at register 0x01. All else is the
+same in both.
+
 This document states everything that can be seen at the ports and registers.
 In the tables, N is a CU port and M an L2 channel.
 
@@ -156,8 +161,8 @@ read; on write beats it is zero. The kind and data bits are those received from
 the CU.
 
 Order on a channel. Packets reach a channel in the order in which its arbiter
-granted them, and the arbiter serves the eight ports round robin. Packets from
-one port to one channel keep their order. Between ports the order is free: two
+granted them, in the arbitration order below. Packets from one port to one
+channel keep their order. Between ports the order is free: two
 ports writing one line, or a read from one port and a write from another to one
 line, reach the L2 in grant order, whichever that is, and the block does not
 compare addresses. Packets from one port to different channels may reach their
@@ -168,6 +173,28 @@ beats, for reads and writes alike. A write is offered for arbitration only once
 all three of its beats are inside the block. A port whose bit in ``PORT_ENABLE``
 is clear is not granted new packets. It keeps accepting beats until its ingress
 buffer is full, and a write whose grant has begun is completed.
+
+Each channel keeps a round-robin pointer at the port it granted last, which is
+port 7 after reset, and a round robin grants the first eligible port after the
+pointer. In the base every port that offers the channel a packet is eligible.
+
+In revision B each CU port also keeps a loss count from 0 to 4. The count rises
+by one in every cycle in which the port offers a write to a channel and that
+channel grants another port. It stops at 4, and it is cleared when the port's
+write is granted. A channel then chooses its eligible ports as follows:
+
+- while the count of any port offering it a write is 4, every port that offers
+  it a packet, as in the base
+- otherwise, the ports offering it a read
+- when no read is offered, the ports offering it a write
+
+A write whose port stays enabled is therefore granted after at most ten losses
+in a row (4 + N - 2 with N ports). Port 0 streaming reads to a channel while
+ports 1 to 7 offer writes to it from the same cycle gives port 7 exactly ten
+losses. A waiting read is granted after at most one grant to each other port. A
+disabled port is not offered and its count is kept, but the pointer moves on
+meanwhile, so each enable can add up to six losses to a write whose count is at
+4.
 
 L2 response port
 ----------------
@@ -203,7 +230,8 @@ it also handles beats that arrive apart or interleaved with other responses.
 
 A response beat is dropped and counted in ``DROPPED_N`` of its destination port
 when its slot is not outstanding, or when that beat of the slot has already
-arrived. The line that was stored first is kept.
+arrived. The line that was stored first is kept. In revision B a dropped beat
+also sets the port's bit of ``UNEXPECTED``.
 
 CU response port
 ----------------
@@ -300,11 +328,16 @@ single ``clk`` edge before ``cfg_ack`` rises. Every address is acknowledged.
      - read, write
      - 0xFF
      - bit N enables CU port N
-   * - 0x01
+   * - 0x01 (base)
      - reserved
      - read
      - 0
      - reads zero, writes are ignored
+   * - 0x01 (revision B)
+     - ``UNEXPECTED``
+     - read, write ones to clear
+     - 0
+     - bit N is set when a response beat to port N is dropped (as counted in ``DROPPED_N``) and cleared by a write with bit N set. A bit written as 0 keeps its value.
    * - 0x08 + N
      - ``SLOT_LIMIT_N``
      - read, write
@@ -337,7 +370,11 @@ single ``clk`` edge before ``cfg_ack`` rises. Every address is acknowledged.
      - bits 7:0, channel M's credit counter
 
 Unused bits and unlisted addresses read zero, and writes to them or to read-only
-registers are ignored. Counters and status are cleared only by ``rst_n``.
+registers are ignored. Counters and status are cleared only by ``rst_n``, except
+the flags of ``UNEXPECTED``, which a write also clears.
+
+A drop and a clearing write of the same flag on the same ``clk`` edge leave the
+flag set, so no drop is lost.
 
 A change of ``PORT_ENABLE`` or ``SLOT_LIMIT_N`` in traffic acts from the next
 arbitration after the write. Lowering a slot limit below the reads already

@@ -19,7 +19,10 @@ a queue sends a beat against a credit, the L2 frees an input entry and returns i
 credit, the L2 returns a response beat of any read it holds, the L2 repeats a beat,
 a reorder buffer releases a beat to its CU, and the register port toggles an
 enable or writes a slot limit. The first ECO's arbiter is selected by the
-constant ``ECO``, and ``make model`` runs the model with it set and cleared.
+constant ``ECO``, and ``make model`` runs the model with it set and cleared. A
+third run sets it with the loss bound ``LOSS_BOUND`` one less than 4 + PORTS - 2,
+and passes only when the verifier ends in the bound's assertion, which shows that
+the bound is reached.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -61,7 +64,7 @@ state did not expect.
    * - deadlock
      - in every state either some rule can move a beat or the block is idle, where a packet held by a disabled port counts as idle
    * - starvation
-     - a complete write offered at a port head loses at most 4 arbitrations with the ECO, and at most 1 (the other port) without it
+     - a complete write offered at a port head loses at most 4 + PORTS - 2 arbitrations with the ECO (4 with two ports), and at most 1 (the other port) without it
 
 The model leaves out the following, to finish within the time limit:
 
@@ -166,10 +169,15 @@ The models needed the following rules where the specification was silent or open
 - the slot table entry is cleared when the release of beat 1 is decided, and the outstanding count at the ingress falls only with the release pulse after beat 1 has entered the output buffer, so a slot is never reused while its beat 1 is in flight
 - the arrived bits of a slot stay set until the slot is freed, so a repeat of a beat 0 that has already been released is still dropped
 - a repeated beat is dropped only while its slot is free or holds that beat, and a repeat that arrives after the slot has been given to a new read is taken as that read's beat, so the L2 must never send a beat twice
-- the first ECO counts a loss only while the write is offered (port enabled and all three beats in), keeps one count per CU port that saturates at 4 and is cleared when that port's write is granted, and uses plain round robin over every requester while any count for the channel is at 4
+- the first ECO counts a loss only while the write is offered (port enabled and all three beats in), keeps one count per CU port that saturates at 4 and is cleared when that port's write is granted, and uses plain round robin over every requester while the count of any port offering the channel a write is 4
 
-With eight ports the ECO bound is 4 losses plus at most 7 round-robin grants, so
-a complete write is granted within 12 grants of reaching its port head.
+With eight ports the ECO bound is 4 losses plus at most 6 round-robin grants, one
+to each port strictly between the last grant and the writer, so a complete write
+whose port stays enabled is granted within 11 grants of being offered. The
+argument and the case that reaches it are given in the specification
+(*Saumur-XBAR specification*, Changes planned after netlist freeze). With the
+model's two ports the bound is 4, and the run with a bound of 3 ends in its
+assertion, with port 1's write losing four times to port 0's reads.
 
 Results
 -------
@@ -183,11 +191,15 @@ Results
      - result
    * - message model, ECO
      - 6,668,896
-     - 141 s
+     - 176 s
      - no error
+   * - message model, ECO with the loss bound one less
+     - 256,168 at the error
+     - 4 s
+     - ``Assertion failed: write waited past its bound``, as required
    * - message model, base
      - 4,962,112
-     - 110 s
+     - 123 s
      - no error
    * - pipeline model, queue
      - 5,764
@@ -195,10 +207,14 @@ Results
      - no error
    * - pipeline model, reorder buffer
      - 327,896
-     - 17 s
+     - 20 s
      - no error
 
-The whole ``make model`` run took 4 min 53 s, including compilation.
+The whole ``make model`` run took 6 min 12 s, including compilation, while a
+sign-off run of the base was using the same machine. The earlier record, without
+the run with the loss bound one less, was 4 min 53 s. The state count at which
+that run stops varies with the order in which the threads explore (239,420 to
+627,919 in three runs), since it ends at the first error found.
 
 Each check was seen to fail on a deliberately broken copy of the model, which is
 not kept. A bench test that covers the counterexample is named where one exists.

@@ -396,12 +396,22 @@ the protocol models document (*Protocol models*).
    * - ``stream``
      - one port alone streaming reads, then writes
 
-The runs planned for the first change are a write that loses exactly four times
-and then wins, two ports holding complete writes for one channel while the others
-offer reads (each write wins within its bound and reads keep being granted), and
-the base runs unchanged. The run planned for the second change is a duplicate
-and an unexpected response at one port, the flag read and cleared, and a second
-port's flag left clear.
+The runs planned for the first change are the following, beside the base runs
+unchanged:
+
+- a lone write whose reads come from the port just before it, which loses
+  exactly four times and then wins
+- the case that reaches the bound, in which port 0 streams reads to channel 0
+  while ports 1 to 7 hold complete writes for it from the same cycle, so that
+  the write of port k loses 3 + k times and that of port 7 ten times
+- two ports holding complete writes for one channel while the others offer
+  reads, where each write wins within ten losses and reads keep being granted
+
+The run planned for the second change is a duplicate and an unexpected response
+at one port, the flag read, a write of zeros and a write of ones to other bits
+that leave it set, the flag cleared, and a second port's flag left clear. A drop
+in the cycle of the clearing write must leave the flag set. In the base, 0x01
+must read zero after drops and writes.
 
 RTL freeze
 ----------
@@ -415,21 +425,73 @@ Changes planned after netlist freeze
 ------------------------------------
 
 Two functional changes follow netlist freeze and are made as ECOs on the frozen
-database. Their rules are fixed here so that the base leaves room for them.
+database. Their rules are fixed here so that the base leaves room for them. The
+block ships as two revisions, the base and revision B, which carries both
+changes. Both have the top module ``saumur_xbar`` and the same ports.
+
+Each change is a patch to the frozen RTL, ``eco/eco1_read_priority.patch`` and
+then ``eco/eco2_unexpected_flag.patch``, and the RTL in ``rtl/`` stays as frozen.
+``make rtl-eco1`` writes the RTL with the first patch to ``build/rtl_eco1``, and
+``make rtl-b`` the RTL of revision B to ``build/rtl_b``, each with its own
+``files.f``.
 
 **Read-before-write priority.** Each arbiter grants waiting reads before writes,
 unless a write has lost four arbitrations in a row. Each CU port keeps one
 three-bit loss count (24 flip-flops in all). It rises by one in every cycle in
 which the port's head is a complete write offered to a channel and that channel
-grants another port, and it is cleared when the port's write is granted. While
-the count of any port offering a write to a channel is four, that channel's
-arbiter grants round robin over all its requesters. Otherwise it grants round
-robin among the reads, and among the writes only when no read is offered. A write
-then loses at most four times in a row, and reads are never shut out for more
-than one write grant per waiting writer. The logic sits in the arbiter loop,
-which keeps 150 ps of setup slack at SS in the base for it.
+grants another port. It saturates at four and is cleared when the port's write
+is granted. While the count of any port offering a write to a channel is four,
+that channel's arbiter grants round robin over all its requesters, reads and
+writes, as the base does. Otherwise it grants round robin among the offered
+reads, and among the writes only when no read is offered. The three choices
+share the base's round-robin pointer, which starts after the port granted last.
+
+With N ports a write loses at most 4 + N - 2 times in a row, which is ten with
+eight ports. It loses four times before its count reaches four. At that moment
+the last grant went to the port that won the fourth loss, which is not the
+writer. From then on the arbiter grants round robin over all requesters, so every
+grant goes to a requester that lies strictly between the last grant and the
+writer in round-robin order, and each grant moves the pointer past the granted
+port. At most N - 2 more losses can follow.
+
+The bound is reached. Port 0 streams reads to channel 0 while ports 1 to 7 hold
+complete writes for channel 0 from the same cycle. The four read grants to port 0
+bring every count to four, and round robin from port 0 then grants ports 1 to 6
+before port 7, whose write has lost ten times. A lone write whose reads come from
+the port just before it in round-robin order loses exactly four times and then
+wins.
+
+A waiting read can be granted under every choice, and each grant moves the
+pointer past the granted port, so a read waits for at most one grant to each
+other waiting requester.
+
+The bound holds while the writer's port stays enabled. A disabled port offers
+nothing and loses nothing, but its count is kept and the pointer moves on, so
+after each enable the write can lose up to N - 2 more times once its count is at
+four.
+
+Granting the ports whose count is four ahead of all others was rejected. With
+five or more ports keeping complete writes for one channel there is always a port
+at four, so reads to that channel would never be granted, and its worst-case
+write bound is the same ten.
+
+In revision B the counts are kept in ``xbar_loss_count``, one unit beside the
+arbiters that takes every port's offers and grants. Bit 2 of a count is set only
+at four, so it goes to the arbiters as the registered flag ``loss_full`` with no
+decoding. Each arbiter runs the round robin over reads beside the round robin
+over all requesters and picks one with ``read_first`` after both priority chains,
+to keep the added logic off the chains. The logic sits in the arbiter loop, which
+keeps 150 ps of setup slack at SS in the base for it.
 
 **Unexpected response flag.** Each CU port gets a sticky flag, set when a
 response beat for that port is dropped, whether its slot is not outstanding or
-that beat has already arrived. The eight flags are read at the reserved register
-address 0x01 and cleared by writing ones to them.
+that beat has already arrived. These are exactly the drops that the reorder
+buffer counts in ``DROPPED_N``. The eight flags are read at register address 0x01
+(bit N for CU port N) and cleared by writing ones to them. A write of zeros
+leaves them. A drop in the cycle of the clearing write leaves the flag set, so
+no drop is lost. In the base, 0x01 reads zero and writes to it are ignored.
+
+In revision B each flag is a flip-flop in the port's ``xbar_rob`` (8 in all),
+beside the drop counter, and is set by the same drop signal. A write to 0x01 in
+the register port raises ``flag_clear`` for one cycle at each port whose bit is
+written as one, and the read mux takes the flags beside ``PORT_ENABLE``.

@@ -63,9 +63,11 @@ sign-off's fault list; the whole sign-off run of the routed layout
 (`signoff_4`), with its misses in `signoff/pending`; the hand-off views.
 
 Open: the constraint and clock checks of the whole sign-off run, stopped by the
-time-out (in `signoff/pending`), and the two functional changes after netlist freeze, whose
-rules stand in the specification. The hand-off views of the final layout are
-made by `make views` (`doc/integration.rst`).
+time-out (in `signoff/pending`), and revision B, which carries the two functional
+changes after netlist freeze. Their RTL patches are in `eco/`, with `design_b.json`
+for the revision, and the testbench runs, the layout ECO and sign-off of revision
+B are still to come. The hand-off views of the final layout are made by
+`make views` (`doc/integration.rst`).
 
 ## Building
 
@@ -75,6 +77,7 @@ made by `make views` (`doc/integration.rst`).
 | `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing, the timing ECO stage, fill and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
 | `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 4 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the final layout in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the pin order |
+| `make rtl-eco1`, `make rtl-b` | the frozen RTL with the first change, and revision B with both, in `build/rtl_eco1` and `build/rtl_b` |
 | `make model` | the protocol model checks (outside CI) |
 
 The project needs the `signoff` command, which is the sign-off, together with
