@@ -116,3 +116,61 @@ Second review
      - serious
      - A beat is dropped and counted when its slot is not outstanding or that beat has already arrived. The second ECO's flag covers both cases.
      - ``errors`` (duplicate response)
+
+Review of the changes after netlist freeze
+------------------------------------------
+
+The two changes were reviewed as patches, from the requirements, the
+specification and the patches alone. No case showed either patch doing other
+than the specification says. The rows below are the cases the review reported
+and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The loss counts are a third register in the arbiter loop (grant, OR over the channels, count update), and the select path gains a 2:1 mux. The 150 ps kept at SS is not shown to cover them.
+     - medium
+     - The counts are named as loop endpoints and their slack at SS is reported with the select and pointer registers for each ECO step. Synthesis at SS without wires gives 90.7 ps for the worst loop endpoint (157.1 ps in the base) and 179.9 ps for the counts.
+     - ECO1 timing run at SS
+   * - E2
+     - A write of ones to 0x01 is caught by a core reset and performed again after it. A response to a slot from before the reset is dropped in between and sets the flag, and the repeated write clears it.
+     - medium
+     - None in the RTL, because every register write is repeated after a core reset and a special case for one address would change the register port's handshake. The specification and the interface now state the case, and ``DROPPED_N`` still counts such a drop.
+     - not tested
+   * - E3
+     - The requirements mark a response to a slot that is not outstanding. A repeated beat 0 to an outstanding slot also sets the flag.
+     - medium
+     - None. A repeated beat is a response that nothing awaits, and it is the drop that the second review's item 4 added. The flag follows ``DROPPED_N`` exactly, as the specification states.
+     - ``unexpected_flag`` (duplicate response)
+   * - E4
+     - The patches hold RTL only, so revision B would be judged by a testbench that has none of the planned runs and expects 0x01 to read zero.
+     - medium
+     - The testbench and reference model take ``+revision=b``. Revision B has its own design file with the runs ``read_priority`` and ``unexpected_flag``, and 0x01 is expected to read zero only in the base.
+     - ``make bench-b``
+   * - E5
+     - The requirements estimate the first change at about 100 gates and 8 flip-flops. The patch has 24 flip-flops and about 500 gates.
+     - low
+     - The specification states the size and its reasons (a count per port, a second round-robin chain per arbiter) with the synthesis count, 205 cells and 32 registers for both changes.
+     - synthesis of revision B
+   * - E6
+     - Ports 2 and 5 offer reads with the pointer at port 1, and port 3 begins to offer one cycle later. Port 5 waits for two grants although one requester was waiting when it arrived.
+     - low
+     - The specification now bounds the wait at one grant to each other port, seven in all, and adds the write lock and stalls.
+     - ``read_priority`` (every reader granted while two ports write)
+   * - E7
+     - The change does not say what each reset does to the counts and the flags.
+     - low
+     - A core reset clears both. A reset of the register port alone leaves them.
+     - ``unexpected_flag`` (core reset clears the flags)
+   * - E8
+     - The arbiter patch has a capitalized two-line comment.
+     - low
+     - Reworded in lower case.
+     - none needed

@@ -374,7 +374,10 @@ registers are ignored. Counters and status are cleared only by ``rst_n``, except
 the flags of ``UNEXPECTED``, which a write also clears.
 
 A drop and a clearing write of the same flag on the same ``clk`` edge leave the
-flag set, so no drop is lost.
+flag set, so no drop is lost on that edge. A clearing write that meets a core
+reset is performed again after the reset, as every register write is, so it also
+clears a flag set by a drop in the cycles between the end of the reset and the
+repeated write. ``DROPPED_N`` still counts such a drop.
 
 A change of ``PORT_ENABLE`` or ``SLOT_LIMIT_N`` in traffic acts from the next
 arbitration after the write. Lowering a slot limit below the reads already

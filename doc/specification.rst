@@ -366,8 +366,11 @@ Verification
 
 The self-checking testbench drives the eight CU ports and models the four L2
 channels, with credits and reads answered out of order, and compares every beat
-with a reference model built from the interface specification. Its twelve runs
-are listed below. The message and pipeline models are described in
+with a reference model built from the interface specification. The plusarg
+``+revision=b`` switches the reference model to revision B's rules. The base is
+signed off on the first twelve runs below. Revision B is signed off on the ten
+runs without a seed, and the two runs of its changes, and ``make bench-b`` runs
+all fourteen on revision B. The message and pipeline models are described in
 the protocol models document (*Protocol models*).
 
 .. list-table::
@@ -395,6 +398,10 @@ the protocol models document (*Protocol models*).
      - responses to free slots, duplicate responses, stray data beats, data beats of every kind, counter saturation
    * - ``stream``
      - one port alone streaming reads, then writes
+   * - ``read_priority`` (revision B's runs)
+     - the planned runs of the first change below, and full offered load with every port on one channel in turn
+   * - ``unexpected_flag`` (revision B's runs)
+     - the planned run of the second change below
 
 The runs planned for the first change are the following, beside the base runs
 unchanged:
@@ -463,7 +470,9 @@ wins.
 
 A waiting read can be granted under every choice, and each grant moves the
 pointer past the granted port, so a read waits for at most one grant to each
-other waiting requester.
+other port, seven in all. A port that starts to offer while the read waits can
+take one of those grants. Each of them can be a write that holds the channel for
+three cycles, and queue-space and credit stalls come on top.
 
 The bound holds while the writer's port stays enabled. A disabled port offers
 nothing and loses nothing, but its count is kept and the pointer moves on, so
@@ -481,7 +490,20 @@ at four, so it goes to the arbiters as the registered flag ``loss_full`` with no
 decoding. Each arbiter runs the round robin over reads beside the round robin
 over all requesters and picks one with ``read_first`` after both priority chains,
 to keep the added logic off the chains. The logic sits in the arbiter loop, which
-keeps 150 ps of setup slack at SS in the base for it.
+keeps 150 ps of setup slack at SS in the base for it. The count registers are
+endpoints of that loop too, since a grant on any channel can raise a count, and
+their slack at SS is reported with the select and pointer registers in the run
+of each ECO step. In synthesis at SS, without wires, the worst loop endpoint
+moved from 157.1 ps to 90.7 ps and the counts had 179.9 ps.
+
+The change is larger than the first estimate of about 100 gates and 8
+flip-flops. The counts are kept per port rather than per arbiter (24
+flip-flops), and each arbiter carries a second round-robin chain for the reads
+so that the choice comes after both chains. Synthesis of revision B gives 205
+more cells than the base and 32 more registers, for both changes together.
+
+A core reset clears every loss count, and a reset of the register port alone
+leaves them.
 
 **Unexpected response flag.** Each CU port gets a sticky flag, set when a
 response beat for that port is dropped, whether its slot is not outstanding or
@@ -489,7 +511,15 @@ that beat has already arrived. These are exactly the drops that the reorder
 buffer counts in ``DROPPED_N``. The eight flags are read at register address 0x01
 (bit N for CU port N) and cleared by writing ones to them. A write of zeros
 leaves them. A drop in the cycle of the clearing write leaves the flag set, so
-no drop is lost. In the base, 0x01 reads zero and writes to it are ignored.
+no drop is lost on that edge. In the base, 0x01 reads zero and writes to it are
+ignored.
+
+A core reset clears the flags, and a reset of the register port alone leaves
+them. A clearing write caught by a core reset is forwarded again after the reset,
+as every register write is (see Register port), so it also clears a flag that a
+drop set between the end of the reset and the repeated write, about 20 cycles of
+``clk``. Those drops are still counted in ``DROPPED_N``, which the repeated
+write leaves alone.
 
 In revision B each flag is a flip-flop in the port's ``xbar_rob`` (8 in all),
 beside the drop counter, and is set by the same drop signal. A write to 0x01 in

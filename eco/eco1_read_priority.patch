@@ -171,8 +171,8 @@ index b9c7c5a..07ec7b2 100644
      end
    end
  
-+  // Both round robins run side by side and the read priority picks one late, to keep the
-+  // loop to the pointer and select registers short.
++  // the read and the plain round robins run side by side and read_first picks
++  // between them late, which keeps the loop to the pointer and select short
 +  assign read_pick = seen_read_after ? first_read_after : first_read_any;
 +  assign any_pick = seen_after ? first_after : first_any;
 +
