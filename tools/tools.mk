@@ -73,3 +73,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 SIM_THREADS = 4
 SIM_RTL = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -f
 SIM_GATE = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f
+
+# activity of the workload run, as SAIF of the design's nets, for power by instance
+SIM_ACTIVITY = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify --top saumur_xbar_tb --activity-scope saumur_xbar_tb.dut --activity
