@@ -3,8 +3,10 @@ SCAN_NETLIST ?= $(BUILD)/flow/3_place.v
 SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
 RESET_NETLIST ?= $(BUILD)/flow/3_place.v
 FIGURES_DEF ?= $(BUILD)/flow/3_place.def
+ACCOUNT_FLOW ?= $(BUILD)/flow
+ACCOUNT_SYNTH ?= $(BUILD)/synth/saumur_xbar.v
 
-.PHONY: scan-shift reset-x design-figures late-port-clock-fault
+.PHONY: scan-shift reset-x design-figures late-port-clock-fault cell-account
 
 # The checks name no file as a prerequisite, so that they judge what they are given and never start
 # the flow; each fails when its input is missing.
@@ -22,3 +24,8 @@ design-figures:
 # of a copy of the project (see tests/cases/late_port_clock.tcl)
 late-port-clock-fault:
 	$(PNR) -exit -no_init tests/cases/late_port_clock.tcl
+
+# cells added after synthesis, by class, with their area and their power on the workload
+# It reads every stage database of ACCOUNT_FLOW once, and fails when the classes miss the final count.
+cell-account:
+	PNR='$(PNR)' SIM_ACTIVITY='$(SIM_ACTIVITY)' FLOW_HOME=$(FLOW_HOME) scripts/cell_account.sh $(ACCOUNT_FLOW) $(ACCOUNT_SYNTH) $(BUILD)/cell_account
