@@ -211,6 +211,10 @@ class Layout:
             return 'clock gate enable'
         return 'logic'
 
+    def clock_leaf(self, inst):
+        nets = [net for pin, net in self.nets.inputs[inst] if pin == 'CLK']
+        return self.nets.driver.get(nets[0], (None,))[0] if nets else None
+
     def clock_gate(self, inst):
         nets = [net for pin, net in self.nets.inputs[inst] if pin == 'CLK']
         driver = self.nets.driver.get(nets[0], (None,))[0] if nets else None
@@ -635,6 +639,10 @@ def write_account(arguments):
     say('beside the logs')
     count = sum(1 for kind in classes.values() if kind.startswith('port buffers'))
     say(f'  port buffers {count}, of them named *_port_buf {sum(1 for name, kind in classes.items() if kind.startswith("port buffers") and name.endswith("_port_buf"))}; the clock stage buffered {figures["port buffers"]} ports')
+    apart = sum(1 for name, kind in classes.items() if kind.startswith('port buffers')
+                and not any(layout.nets.ports[net] for net in layout.nets.outputs[name]
+                            + [net for pin, net in layout.nets.inputs[name]]))
+    say(f'  port buffers with a hold cell between them and their port {apart}')
     count = sum(1 for kind in classes.values() if kind.startswith('hold repair'))
     say(f'  hold cells {count}; the repairs inserted {figures["hold buffers"]}')
     count = sum(1 for kind in classes.values() if kind.startswith('clock tree'))
@@ -689,8 +697,12 @@ def write_account(arguments):
     scan = [entry for entry in hold.values() if 'scan input' in entry['ends']]
     crossing = sum(1 for entry in scan if entry['crossing'])
     say(f'  at scan inputs: {len(scan)}, of them {crossing} between flops under different clock gates')
+    held = {end[0] for name, entry in hold.items() if 'scan input' in entry['ends']
+            for end in layout.chain_ends(name) if end[1] == 'SI'}
     links = 0
     crossing_links = 0
+    leaf_links = 0
+    held_leaf_links = 0
     previous = None
     for line in open(account['flow'] / 'scan_chains.txt'):
         chain, position, clock, name = line.split(None, 3)
@@ -701,8 +713,12 @@ def write_account(arguments):
         if previous and previous[0] == chain:
             links += 1
             crossing_links += layout.clock_gate(previous[1]) != layout.clock_gate(name)
+            if layout.clock_leaf(previous[1]) == layout.clock_leaf(name):
+                leaf_links += 1
+                held_leaf_links += name in held
         previous = (chain, name)
     say(f'  scan chain links between flops under different clock gates: {crossing_links} of {links}')
+    say(f'  scan chain links between flops of one leaf buffer: {leaf_links}, with a hold cell {held_leaf_links}')
     by_stage = collections.Counter(entry['stage'] for entry in hold.values())
     say('  by the stage that put them in: ' + ', '.join(f'{stage} {count}' for stage, count in by_stage.most_common()))
     say('  hold slack that their ends would have without the delay chain, at the worse of SS and FF:')
