@@ -100,13 +100,24 @@ listed in [tools/README.rst](tools/README.rst).
 
 - The netlist has 124,408 cells against the requirements' 50,000 and the limits'
   planned 100,000 (within the 1.5 times that sign-off allows). The record of the
-  first synthesis gives the causes. Hold repair and port buffers take the routed
-  layout to 205,854 cells (route_5).
-- The macros are clocked 42 to 47 ps ahead of the register mean, not the
-  specification's 60 ps, and hold repair puts a buffer in front of 5,144 of the
-  6,360 macro inputs (route_4). The lower placement density that opened the ECO
-  room moved the register trees, and the macro tree's trunk has no buffer left
-  to take out.
+  first synthesis gives the causes.
+- The routed layout has 205,854 cells, 83,047 of them added after synthesis
+  (`runs/cells_route_5.rst`, made by `make cell-account`). Hold repair put in
+  51,146 (62%), placement repair 19,574, port buffers 6,450, the clock trees
+  3,368 and setup repair 2,397. The added cells take 6,489 um2 and about a
+  quarter of the power outside the macros, by an estimate from a simulated
+  workload. Most hold cells sit on scan links between flip-flops under
+  different clock gates (34,185), because the chains are stitched by place and
+  not by clock gate, and the repairs' margins on estimated wires put in about
+  23,800 that the final timing may not need. Stitching each gate's flip-flops
+  together and repairing hold once on extracted wires would take out most of
+  them. Neither has been tried.
+- The macros are clocked 44.5 to 55.4 ps ahead of the register mean at SS but
+  only 19.2 to 29.2 ps at FF, against the specification's 60 ps, and 5,322 of
+  the 6,360 macro input pins sit behind a hold cell (route_5). The lower
+  placement density that opened the ECO room moved the register trees, and the
+  macro tree's trunk has no buffer left to take out. A longer lead would spare
+  most of those cells, but the worst setup paths end at the macro inputs.
 - Two mutants of the CU ingress survive. Both change the write flag of a buffer
   entry that holds a data beat, which nothing reads unless the entry is a control
   beat, so no test can catch them. 28 of 30 mutants and 20 of 20 control mutants
