@@ -5,6 +5,7 @@ import json
 import re
 import statistics
 import sys
+import tomllib
 from pathlib import Path
 
 STAGES = [('3_place', 'placement'), ('4_cts', 'clock tree'), ('5_route', 'routing'),
@@ -335,6 +336,22 @@ def read_power(work):
     return power, summed
 
 
+def read_signoff_power(path, limits, layout):
+    # The sign-off adds a fixed figure to each macro of a kind, besides the timer's own.
+    need(path, limits)
+    power = {}
+    with open(path) as table:
+        header = table.readline().rstrip('\n').split('\t')
+        if 'instance' not in header or 'total_w' not in header:
+            fail(f'{path} has no instance and total_w columns')
+        for line in table:
+            fields = line.rstrip('\n').split('\t')
+            power[plain(fields[header.index('instance')])] = float(fields[header.index('total_w')])
+    added = tomllib.loads(Path(limits).read_text()).get('power', {}).get('macro_mw', {})
+    extra = sum(added.get(cell.master, 0.0) * 1e-3 for cell in layout.cells.values() if cell.kind == 'BLOCK')
+    return power, sum(power.values()), extra
+
+
 def read_hold(path):
     figures = {}
     for line in open(path):
@@ -587,17 +604,23 @@ def write_account(arguments):
     def say(text=''):
         lines.append(text)
 
+    signoff = {}
+    if arguments.signoff_power:
+        signoff, signoff_sum, signoff_extra = read_signoff_power(arguments.signoff_power, arguments.limits, layout)
+        signoff_total = signoff_sum + signoff_extra
+
     # totals must agree
     synthesis_count = len(account['synthesis_cells'])
     kept = sum(1 for kind in classes.values() if kind.startswith('synthesis'))
     added = len(classes) - kept
-    rows = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    rows = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, kind in classes.items():
         rows[kind][0] += 1
         rows[kind][1] += standard[name].area
         rows[kind][2] += power.get(name, 0.0)
+        rows[kind][3] += signoff.get(name, 0.0)
     order = sorted(rows, key=lambda kind: (kind.startswith('synthesis'), -rows[kind][0]))
-    classified = sum(count for count, area, watts in rows.values())
+    classified = sum(values[0] for values in rows.values())
     problems = []
     if classified != figures['final cells']:
         problems.append(f'the classes hold {classified} cells, the final stage counted {figures["final cells"]}')
@@ -606,16 +629,31 @@ def write_account(arguments):
     if synthesis_count + len(blocks_of(layout)) != figures['synthesis cells']:
         problems.append(f'the synthesis netlist holds {synthesis_count} standard cells and '
                         f'{len(blocks_of(layout))} macros, its log {figures["synthesis cells"]} cells')
+    if signoff:
+        missing = sum(1 for name in standard if name not in signoff)
+        if missing:
+            problems.append(f'{missing} cells of the final layout have no sign-off power')
     say(f'cells of the final layout by class (power at TT on the workload, {total_power * 1e3:.1f} mW in all)')
-    say(f'{"class":48s} {"cells":>8s} {"area um2":>10s} {"power mW":>9s} {"share":>7s}')
+    heading = f'{"class":48s} {"cells":>8s} {"area um2":>10s} {"power mW":>9s} {"share":>7s}'
+    if signoff:
+        heading += f' {"sign-off mW":>12s} {"share":>7s}'
+    say(heading)
+
+    def row(label, count, area, watts, signoff_watts):
+        line = f'{label:48s} {count:8d} {area:10.1f} {watts * 1e3:9.2f} {100 * watts / total_power:6.1f}%'
+        if signoff:
+            line += f' {signoff_watts * 1e3:12.2f} {100 * signoff_watts / signoff_total:6.1f}%'
+        return line
+
     for kind in order:
-        count, area, watts = rows[kind]
-        say(f'{kind:48s} {count:8d} {area:10.1f} {watts * 1e3:9.2f} {100 * watts / total_power:6.1f}%')
-    added_area = sum(rows[kind][1] for kind in rows if not kind.startswith('synthesis'))
-    added_power = sum(rows[kind][2] for kind in rows if not kind.startswith('synthesis'))
-    say(f'{"added after synthesis":48s} {added:8d} {added_area:10.1f} {added_power * 1e3:9.2f} {100 * added_power / total_power:6.1f}%')
+        say(row(kind, *rows[kind]))
+    added_rows = [rows[kind] for kind in rows if not kind.startswith('synthesis')]
+    say(row('added after synthesis', added, *[sum(values) for values in list(zip(*added_rows))[1:]]))
     say(f'{"kept from synthesis":48s} {kept:8d}')
-    say(f'{"standard cells of the final layout":48s} {len(standard):8d}')
+    say(row('standard cells of the final layout', len(standard), *[sum(values) for values in list(zip(*rows.values()))[1:]]))
+    if signoff:
+        say(f'sign-off power: {signoff_sum * 1e3:.1f} mW by instance and {signoff_extra * 1e3:.1f} mW added to the macros '
+            f'by the limits, {signoff_total * 1e3:.1f} mW in all')
     removed = [master for name, master in account['synthesis_cells'].items() if name not in classes]
     removed_buffers = sum(1 for master in removed if BUFFER.match(master) or INVERTER.match(master))
     say(f'synthesis: {synthesis_count} standard cells, {len(removed)} taken out or rebuilt later '
@@ -797,6 +835,8 @@ def main():
     table.add_argument('synth')
     table.add_argument('sdc')
     table.add_argument('work')
+    table.add_argument('--signoff-power', default='')
+    table.add_argument('--limits', default='signoff/saumur_xbar.limits.toml')
     arguments = parser.parse_args()
     if arguments.command == 'saif':
         write_pin_saif(arguments)

@@ -19,7 +19,8 @@ for tool in "${PNR%% *}" "${SIM_ACTIVITY%% *}" python3; do
 done
 for file in "$synth" "$sdc" sim/fakeram7_64x256.sv tb/files.f \
     "$flow"/{3_place,4_cts,5_route,5_eco,6_final}.{odb,log} \
-    "$flow"/6_final.v "$flow"/6_final.spef "$flow"/scan_chains.txt; do
+    "$flow"/6_final.v "$flow"/6_final.spef "$flow"/scan_chains.txt "$(dirname "$synth")"/synth.log \
+    ${ACCOUNT_SIGNOFF_POWER:-}; do
   [ -s "$file" ] || fail "$file not found"
 done
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -67,5 +68,6 @@ for corner in SS FF; do
   dump 6_final hold hold_$corner ACCOUNT_CORNER=$corner ACCOUNT_SPEF="$flow/6_final.spef" ACCOUNT_PINS="$work/hold_pins.txt"
 done
 
-# the account
-python3 scripts/cell_account.py table "$flow" "$synth" "$sdc" "$work"
+# the account, with the power of a sign-off run of the same layout beside it when one is given
+python3 scripts/cell_account.py table "$flow" "$synth" "$sdc" "$work" \
+  ${ACCOUNT_SIGNOFF_POWER:+--signoff-power "$ACCOUNT_SIGNOFF_POWER"}

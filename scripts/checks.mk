@@ -5,6 +5,7 @@ RESET_NETLIST ?= $(BUILD)/flow/3_place.v
 FIGURES_DEF ?= $(BUILD)/flow/3_place.def
 ACCOUNT_FLOW ?= $(BUILD)/flow
 ACCOUNT_SYNTH ?= $(BUILD)/synth/saumur_xbar.v
+ACCOUNT_SIGNOFF_POWER ?=
 
 .PHONY: scan-shift reset-x design-figures late-port-clock-fault cell-account
 
@@ -27,5 +28,6 @@ late-port-clock-fault:
 
 # cells added after synthesis, by class, with their area and their power on the workload
 # It reads every stage database of ACCOUNT_FLOW once, and fails when the classes miss the final count.
+# ACCOUNT_SIGNOFF_POWER may name the instance power table of a sign-off run of the same layout.
 cell-account:
-	PNR='$(PNR)' SIM_ACTIVITY='$(SIM_ACTIVITY)' FLOW_HOME=$(FLOW_HOME) scripts/cell_account.sh $(ACCOUNT_FLOW) $(ACCOUNT_SYNTH) $(BUILD)/cell_account
+	PNR='$(PNR)' SIM_ACTIVITY='$(SIM_ACTIVITY)' ACCOUNT_SIGNOFF_POWER=$(ACCOUNT_SIGNOFF_POWER) FLOW_HOME=$(FLOW_HOME) scripts/cell_account.sh $(ACCOUNT_FLOW) $(ACCOUNT_SYNTH) $(BUILD)/cell_account
