@@ -19,11 +19,13 @@ do not make the final stage's count. It is written to
 Power is an estimate. The workload test of the bench was run on the routed
 netlist in the simulator, four-state and without delays, in 94 s, and each
 net's toggles were given to every pin on it. The timer then took power at TT
-from the final SPEF: 152.7 mW, of which 68.0 mW is in the 24 macros. The whole
-sign-off run signoff_4 gives 247.0 mW with 164.0 mW in the macros. Its 83.0 mW
-outside the macros agrees with the 84.7 mW here within 2%, so the gap lies in
-the macros' Liberty figures (1.345 pJ a clock edge, 2.7 mW a macro at 1 GHz in
-this timer), which were not traced further. Shares below are of 152.7 mW.
+from the final SPEF, 152.7 mW with 68.0 mW in the 24 macros. A whole sign-off
+run of the same layout, in progress while this record was made, wrote the power
+of each instance from its own workload run. Its instances add to 151.0 mW,
+68.0 mW of it in the macros, and the limits add 4 mW to each macro, which makes
+the 247.0 mW of signoff_4 with 164.0 mW in the macros. Class by class the two
+agree within 5% wherever a class takes more than 0.2 mW. The table gives both,
+and each class's share of 247.0 mW by the sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -31,88 +33,105 @@ this timer), which were not traced further. Shares below are of 152.7 mW.
    * - class
      - cells
      - area (um2)
-     - power (mW)
-     - share
+     - estimate (mW)
+     - sign-off (mW)
+     - share of 247.0 mW
    * - hold repair, at macro inputs
      - 5,723
      - 497
      - 1.97
-     - 1.3%
+     - 1.95
+     - 0.8%
    * - hold repair, elsewhere
      - 45,423
      - 2,977
      - 1.62
-     - 1.1%
+     - 1.61
+     - 0.7%
    * - placement repair, inside timing-driven global placement
      - 18,400
      - 1,375
      - 11.40
-     - 7.5%
+     - 10.97
+     - 4.4%
    * - placement repair, ``repair_design``
      - 1,174
      - 103
      - 1.45
-     - 1.0%
+     - 1.40
+     - 0.6%
    * - port buffers, inputs
      - 3,205
      - 309
      - 2.40
-     - 1.6%
+     - 2.35
+     - 1.0%
    * - port buffers, outputs
      - 3,245
      - 285
      - 3.55
-     - 2.3%
+     - 3.50
+     - 1.4%
    * - clock tree buffers (``clk`` 3,292, macros 51, ``cfg_clk`` 25, no inverters)
      - 3,368
      - 739
      - 14.16
-     - 9.3%
+     - 13.82
+     - 5.6%
    * - setup repair (clock tree stage 2,285, routing stage 112)
      - 2,397
      - 197
      - 1.46
-     - 1.0%
+     - 1.41
+     - 0.6%
    * - design repair, routing stage
      - 79
      - 6
      - 0.12
-     - 0.1%
+     - 0.11
+     - 0.0%
    * - tie cells
      - 32
      - 1
+     - 0.00
      - 0.00
      - 0.0%
    * - scan lockup latch
      - 1
      - 0.2
      - 0.00
+     - 0.00
      - 0.0%
    * - **added after synthesis**
      - **83,047**
      - **6,489**
      - **38.15**
-     - **25.0%**
+     - **37.12**
+     - **15.0%**
    * - kept, unchanged
      - 67,286
      - 7,277
      - 11.05
-     - 7.2%
+     - 10.72
+     - 4.3%
    * - kept, swapped for scan flip-flops
      - 49,759
      - 18,137
      - 32.83
-     - 21.5%
+     - 32.67
+     - 13.2%
    * - kept, resized
      - 5,762
      - 509
      - 2.61
-     - 1.7%
+     - 2.53
+     - 1.0%
    * - **final layout**
      - **205,854**
      - **32,413**
-     - **84.64**
-     - **55.4%**
+     - **84.63**
+     - **83.03**
+     - **33.6%**
 
 Synthesis cells taken out or rebuilt later number 1,577 (1,367 of them buffers
 and inverters), so 83,047 added make a net gain of 81,470. The scan flip-flops
@@ -225,12 +244,13 @@ for a buffer at every switching port, so the class stays, at 3.9% of the power.
 Not checked
 -----------
 
-Power comes from the timer's Liberty tables on a zero-delay workload that
-starts from unknown values, so glitches are left out, and the macro figures
-differ from sign-off's for a reason not found. The hold cells that the layout
-could spare are read from the final timing with each chain taken away alone,
-without the change in load and wire, and at SS and FF only, not TT. The
-scaling of the macro lead from SS to FF is assumed, not built. A name that a
-later repair reused after an earlier one took its cell out would be counted
-at the earlier stage, which was not looked for. None of the remedies above was
-tried.
+Both power figures come from the timer's Liberty tables on workload runs
+without delays, so glitches are left out, and the 4 mW added to each macro is
+the limits' figure, not a measurement. The sign-off column is read from that
+run's instance table (``ACCOUNT_SIGNOFF_POWER``), which the next sign-off run
+replaces. The hold cells that the layout could spare are read from the final
+timing with each chain taken away alone, without the change in load and wire,
+and at SS and FF only, not TT. The scaling of the macro lead from SS to FF is
+assumed, not built. A name that a later repair reused after an earlier one took
+its cell out would be counted at the earlier stage, which was not looked for.
+None of the remedies above was tried.
