@@ -217,11 +217,11 @@ at FF, where the tree is faster and the hold time is not. At FF the data must
 therefore reach a macro about 33 ps after the register clock, which is about
 what a flip-flop's clock to output and a gate or two take. Most macro inputs
 thus sit within a few picoseconds of the margin, and the repair gives each one
-delay cell of up to 47 ps. If the lead at FF grows by half as much as at SS,
-as the two trees scale, the planned 60 ps (15.4 ps more at SS by the clock
+delay cell of up to 47 ps. If the macros move ahead at FF by half as much as at
+SS, as the two trees scale, the planned 60 ps (15.4 ps more at SS by the clock
 stage's measure) would make 4,725 of the 5,723 cells unneeded, and 20 ps more
 5,078. The worst setup paths of route_5 end at macro inputs (27.3 ps at SS by
-the flow), so a longer lead must be paid for there.
+the flow), so clocking the macros earlier must be paid for there.
 
 Placement repair and ports
 --------------------------
@@ -250,7 +250,7 @@ the limits' figure, not a measurement. The sign-off column is read from that
 run's instance table (``ACCOUNT_SIGNOFF_POWER``), which the next sign-off run
 replaces. The hold cells that the layout could spare are read from the final
 timing with each chain taken away alone, without the change in load and wire,
-and at SS and FF only, not TT. The scaling of the macro lead from SS to FF is
-assumed, not built. A name that a later repair reused after an earlier one took
-its cell out would be counted at the earlier stage, which was not looked for.
-None of the remedies above was tried.
+and at SS and FF only, not TT. The scaling of the macros' clock advance from SS
+to FF is assumed, not built. A name that a later repair reused after an earlier
+one took its cell out would be counted at the earlier stage, which was not
+looked for. None of the remedies above was tried.

@@ -312,8 +312,8 @@ def log_figures(flow, synthesis_log):
     figures['clock buffers'] = sum(int(count) for count in re.findall(r'Created (\d+) clock buffers', texts['4_cts.log']))
     figures['placement repair'] = sum(int(count) for count in re.findall(r'Inserted (\d+) buffers in', texts['3_place.log']))
     figures['routing repair'] = sum(int(count) for count in re.findall(r'Inserted (\d+) buffers in', texts['5_route.log']))
-    leads = re.findall(r'^clock: macros ([\d.]+) to ([\d.]+) ps ahead of the register mean at SS$', texts['4_cts.log'], re.M)
-    figures['macro lead at SS'] = tuple(float(value) for value in leads[-1]) if leads else None
+    ahead = re.findall(r'^clock: macros ([\d.]+) to ([\d.]+) ps ahead of the register mean at SS$', texts['4_cts.log'], re.M)
+    figures['macros ahead at SS'] = tuple(float(value) for value in ahead[-1]) if ahead else None
     figures['eco kept'] = 'routed database kept' in texts['5_eco.log']
     return figures
 
@@ -573,7 +573,7 @@ def hold_analysis(account):
     return cells, timing
 
 
-def macro_lead(account, figures):
+def macros_ahead(account, figures):
     layout = account['layout']
     registers = []
     macros = []
@@ -773,8 +773,8 @@ def write_account(arguments):
     at_ss = sum(1 for name in short if hold[name]['without']['SS'] < hold[name]['without']['FF'])
     say(f'    of the {len(short)} short without the chain, {at_ss} are shorter at SS and {len(short) - at_ss} at FF')
 
-    # macro inputs and the clock lead
-    leads = {corner: macro_lead(account, timing[corner]) for corner in HOLD_CORNERS}
+    # macro inputs and how far ahead the macros are clocked
+    ahead = {corner: macros_ahead(account, timing[corner]) for corner in HOLD_CORNERS}
     behind = 0
     macro_inputs = 0
     for inst, cell in layout.cells.items():
@@ -786,17 +786,17 @@ def write_account(arguments):
                 behind += 1
     say()
     say(f'macro inputs behind a hold cell: {behind} of {macro_inputs} (clock pins included)')
-    for corner, (mean, values) in leads.items():
-        say(f'macro clock lead at {corner}: {min(values):.1f} to {max(values):.1f} ps ahead of the clk register mean '
+    for corner, (mean, values) in ahead.items():
+        say(f'macros clocked at {corner} {min(values):.1f} to {max(values):.1f} ps ahead of the clk register mean '
             f'({mean:.1f} ps), {statistics.fmean(values):.1f} on average')
-    lead_ss = figures['macro lead at SS']
-    say(f'macro clock lead at SS by the clock stage log: {lead_ss[0]:.1f} to {lead_ss[1]:.1f} ps')
-    scale = statistics.fmean(leads['FF'][1]) / statistics.fmean(leads['SS'][1])
+    logged = figures['macros ahead at SS']
+    say(f'macros clocked at SS {logged[0]:.1f} to {logged[1]:.1f} ps ahead by the clock stage log')
+    scale = statistics.fmean(ahead['FF'][1]) / statistics.fmean(ahead['SS'][1])
     macro_names = [name for name in hold if classes[name] == 'hold repair, macro inputs'
                    and len(hold[name]['without']) == len(HOLD_CORNERS)]
-    say(f'macro hold cells no longer needed with a longer lead (FF lengthened {scale:.2f} times as much as SS):')
+    say(f'macro hold cells no longer needed with the macros clocked further ahead (at FF {scale:.2f} times as far as at SS):')
     steps = [5.0, 10.0, 15.0, 20.0, 30.0]
-    planned = 60.0 - (lead_ss[0] + lead_ss[1]) / 2
+    planned = 60.0 - (logged[0] + logged[1]) / 2
     for step in sorted(steps + [planned]):
         spared = sum(1 for name in macro_names
                      if hold[name]['without']['SS'] >= -step and hold[name]['without']['FF'] >= -step * scale)
