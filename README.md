@@ -104,9 +104,8 @@ listed in [tools/README.rst](tools/README.rst).
 - The routed layout has 205,854 cells, 83,047 of them added after synthesis
   (`runs/cells_route_5.rst`, made by `make cell-account`). Hold repair put in
   51,146 (62%), placement repair 19,574, port buffers 6,450, the clock trees
-  3,368 and setup repair 2,397. The added cells take 6,489 um2 and about a
-  quarter of the power outside the macros, by an estimate from a simulated
-  workload. Most hold cells sit on scan links between flip-flops under
+  3,368 and setup repair 2,397. The added cells take 6,489 um2 and 15% of the
+  247 mW, by sign-off's power of each instance. Most hold cells sit on scan links between flip-flops under
   different clock gates (34,185), because the chains are stitched by place and
   not by clock gate, and the repairs' margins on estimated wires put in about
   23,800 that the final timing may not need. Stitching each gate's flip-flops
