@@ -6,6 +6,8 @@ CONFIG = signoff/saumur_xbar.toml
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include tools/eco.mk
+include flow/eco_flow.mk
 -include model/model.mk
 include scripts/checks.mk
 
