@@ -36,6 +36,11 @@ proc design_snapshot {} {
   return [list $cells $nets]
 }
 
+# lists give names without the escapes of the database
+proc flop_named {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
 proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -197,6 +202,22 @@ proc reroute_changed_nets {before_cells before_nets} {
 
 # start without fill
 remove_fillers
+
+# registers that synthesis named after another kind of flop take the new name
+set renames {}
+set channel [open $::env(ECO_RENAMES)]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line old_name new_name
+  set inst [flop_named $old_name]
+  if {$inst eq "NULL"} {
+    error "$old_name is not in the layout"
+  }
+  $inst rename [string map {[ \\[ ] \\]} $new_name]
+  dict set renames $old_name $new_name
+}
+close $channel
+puts "eco: [dict size $renames] registers renamed"
+
 lassign [design_snapshot] start_cells start_nets
 puts "eco: [dict size $start_cells] cells at the start"
 
@@ -334,10 +355,6 @@ foreach flop $new_flops {
 # the chains so that these stay within one flop of each other: each chain is first brought up to the
 # shortest length, the rest go to distinct chains, and each flop goes to the chains where it lengthens
 # the serial wiring least, between the two neighbours where that is least.
-proc flop_named {name} {
-  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-}
-
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]
@@ -373,6 +390,9 @@ set chains {}
 set places {}
 foreach line [split [string trim [read $chain_channel]] "\n"] {
   lassign $line chain position clock name
+  if {[dict exists $renames $name]} {
+    set name [dict get $renames $name]
+  }
   set inst [flop_named $name]
   if {$inst eq "NULL"} {
     error "$name of the chains is no longer in the layout"

@@ -43,8 +43,9 @@ $(ECO2_DIR)/change.stamp: $(ECO2_START) $(ECO2_DIR)/synth/saumur_xbar.v flow-inp
 
 define eco_change
 	mkdir -p $(1)/flow
-	$(PYTHON) flow/eco_netlist.py $(1)/synth/saumur_xbar.v $(wordlist 2,3,$(2)) $(1)/eco_netlist.v
-	$(call eco_env,$(1),$(1)/synth/saumur_xbar.v) ECO_STEP=$(notdir $(1)) ECO_START=$(word 1,$(2)) ECO_CHAINS=$(word 2,$(2)) ECO_NETLIST=$(1)/eco_netlist.v ECO_LOOP='$(ECO_LOOP)' \
+	$(PYTHON) flow/eco_netlist.py $(1)/synth/saumur_xbar.v $(wordlist 2,3,$(2)) $(1)/eco_netlist.v $(1)/renames.txt
+	$(call eco_env,$(1),$(1)/synth/saumur_xbar.v) ECO_STEP=$(notdir $(1)) ECO_START=$(word 1,$(2)) ECO_CHAINS=$(word 2,$(2)) \
+	  ECO_NETLIST=$(1)/eco_netlist.v ECO_RENAMES=$(1)/renames.txt ECO_LOOP='$(ECO_LOOP)' \
 	  $(PNR) -exit flow/eco_change.tcl > $(1)/flow/5_route.log 2>&1 || (tail -n 20 $(1)/flow/5_route.log; exit 1)
 	grep -E '^(eco|scan):' $(1)/flow/5_route.log | grep -v ' on clknet_'
 endef

@@ -4,7 +4,7 @@ import sys
 # The layout merges a new netlist by function and pairs registers by name, so the synthesized netlist is
 # first given the scan of the layout: its chains, its lockup latch and the scan_out drivers. Without that,
 # every scan flop would count as changed.
-synth_path, chain_path, layout_path, out_path = sys.argv[1:5]
+synth_path, chain_path, layout_path, out_path, rename_path = sys.argv[1:6]
 
 instance_pattern = re.compile(r'^([ \t]*)(\w+)(\s+)(\\\S+ |\w+)(\s*\()(.*?)(\);)', re.M | re.S)
 pin_pattern = re.compile(r'\.(\w+)\(([^()]*)\)')
@@ -16,7 +16,9 @@ def plain(name):
 
 
 # Synthesis names a register by its RTL name and the kind of flop it inferred, and the kind can change
-# where no logic of the register did, so registers pair by the RTL name alone.
+# where no logic of the register did, so registers pair by the RTL name alone. A layout register whose
+# name differs is renamed in the layout before the merge, and the netlist keeps the synthesized name,
+# which the equivalence hints of the synthesis also use.
 def register_key(name):
     return re.sub(r'\$_\w+_$', '', name)
 
@@ -32,7 +34,7 @@ layout_names = {register_key(name): name for entries in chains.values() for cloc
 unchained = {register_key(plain(match.group(4)))
              for match in instance_pattern.finditer(open(layout_path).read()) if plain_flop.match(match.group(2))}
 
-# flops of the synthesized netlist, under their names in the layout
+# flops of the synthesized netlist, and the layout registers to rename
 text = open(synth_path).read()
 flops = {}
 renamed = {}
@@ -41,8 +43,12 @@ for match in instance_pattern.finditer(text):
     if plain_flop.match(cell):
         layout_name = layout_names.get(register_key(name), name)
         if layout_name != name:
-            renamed[name] = layout_name
-        flops[layout_name] = dict(pin_pattern.findall(body))
+            renamed[layout_name] = name
+        flops[name] = dict(pin_pattern.findall(body))
+with open(rename_path, 'w') as out:
+    for layout_name, name in sorted(renamed.items()):
+        out.write(f'{layout_name} {name}\n')
+chains = {chain: [(clock, renamed.get(name, name)) for clock, name in entries] for chain, entries in chains.items()}
 
 # serial input of each chained flop, and the last flop of each chain
 scan_input = {}
@@ -75,9 +81,6 @@ new_flops = {name for name in flops if name not in scan_input and register_key(n
 def rewrite(match):
     indent, cell, gap, raw_name, opening, body, closing = match.groups()
     name = plain(raw_name)
-    if name in renamed:
-        name = renamed[name]
-        raw_name = '\\' + name + ' '
     if name in scan_input or name in new_flops:
         drive = plain_flop.match(cell)
         cell = f'SDFHx{drive.group(1)}_ASAP7_75t_{drive.group(2)}'
@@ -99,4 +102,4 @@ if lockup:
 with open(out_path, 'w') as out:
     out.write(result)
 print(f'eco netlist: {len(scan_input)} flops on {len(chains)} chains, {len(new_flops)} new scan flops, '
-      f'{len(flops) - len(scan_input) - len(new_flops)} left plain, {len(renamed)} registers under their names in the layout')
+      f'{len(flops) - len(scan_input) - len(new_flops)} left plain, {len(renamed)} layout registers to rename')
