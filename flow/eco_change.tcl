@@ -300,9 +300,9 @@ puts "eco: [llength $new_flops] new scan flops"
 
 # each new flop on a leaf of its own clock source
 # Of the leaves with room within 10 um of the nearest, the new flop takes the latest, because new logic
-# ends deep cones. The leaf's arrival is read at one of its flops. A leaf takes at most four new flops:
-# twelve on one leaf made it 5 ps later, and hold on one of its old flops fell under the margin of the
-# hold stage at FF, whose repair then padded 7,220 endpoints.
+# ends deep cones. The leaf's arrival is read at one of its flops. A leaf takes at most four new flops.
+# Piled on two leaves, the new flops of ECO1 made them about 5 ps later, hold on one of their old flops
+# fell under the margin of the hold stage at FF, and its repair then padded 7,220 endpoints.
 proc leaf_arrival {leaf} {
   set pin [get_pins [lindex $leaf 4]]
   with_output_to_variable text {report_arrival -digits 3 $pin}
