@@ -148,3 +148,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,413 (cells), 48.3%
      - `signoff_4.rst`
+   * - rev_b_1
+     - b8b3aee, d51a437
+     - ECO1 and ECO2 on route_5, fill and GDS of revision B
+     - +9.5 (extracted by the flow)
+     - 0
+     - +7.5 at FF alone, +17.2 at SS
+     - 393 edges over the reserve, with free tracks
+     - 0
+     - 32,499 (cells), 48.3%
+     - `rev_b_1.rst`

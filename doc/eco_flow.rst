@@ -1,0 +1,226 @@
+Saumur-XBAR revision B layout
+=============================
+
+Revision B is the base layout of Saumur-XBAR with the two changes after netlist
+freeze made as ECOs: the read-before-write priority of the request arbiters
+(ECO1) and the sticky unexpected-response flags (ECO2). Their rules and RTL
+patches are given in the specification (*Saumur-XBAR specification*, Changes
+planned after netlist freeze). The clock tree, macros, pins, pin order,
+outline and power grid of the base stay as they are. ECO1 is made on the final
+base layout and saved, and ECO2 is made on the database that ECO1 left.
+
+Start
+-----
+
+ECO1 starts from the final base database, ``build/flow/6_final.odb``, with its
+filler and decap cells removed. It holds the same cells and wires as
+``5_eco.odb``, from which the final stage only adds fill, and it is the layout
+that sign-off judged, so the figures of revision B count from the layout that
+was signed off. The scan chains of the start are read from its chain list.
+
+The changes land in three places, beside which placement kept room (see
+``flow/place.tcl``). The densest 10 um bins below are those of the final base
+layout, with the clock tree and hold buffers in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - change
+     - place in the core
+     - densest bin
+   * - request arbiters, ``u_req_arbiter_0`` to ``u_req_arbiter_3``
+     - ECO1
+     - x 181 to 192 um, y 184 to 213 um, in the centre beside the request muxes
+     - 58%
+   * - reorder buffers' slot tables and drop counters
+     - ECO2
+     - beside each reorder tile in the west and east bands
+     - 70%
+   * - register block ``u_regs``
+     - ECO2
+     - north centre
+     - 61%
+
+The base has 2,899 leaf nets of the clock tree that clock flops, with at most
+32 flops on one. Its 16 scan chains hold 3,109 or 3,110 flops. They were cut
+in the order of a space-filling curve over the first global placement, so each
+chain covers a region of the core. Only chains 3, 7 and 12 come within 10 um of
+the arbiters, and flops that follow each other in a chain can lie up to 250 um
+apart in the final layout.
+
+Method
+------
+
+Each ECO runs the same stage, ``flow/eco_change.tcl``, with its own RTL copy,
+netlist and start:
+
+1. The patched RTL is synthesized with the project's synthesis script. Its
+   netlist is the ``files.synth`` of the step.
+2. ``flow/eco_netlist.py`` gives that netlist the scan of the start layout. The
+   layout's merge pairs registers by name and compares the rest by function, and
+   a netlist without the scan flops and chains would turn every scan flop back
+   into a plain one. New flops become scan flops. Registers are paired by their
+   RTL name, because synthesis can name the same register after another kind of
+   flop. The seven ``head_write`` registers of ports 1 to 7 are such registers in
+   ECO1, and they take the new synthesis's names in the layout before the merge.
+   With the old names kept, the equivalence search, which the synthesis's stage
+   files guide, found no relation between the registers within 30 minutes.
+3. Every cell of the start is locked, and the place-and-route tool's merge adds
+   the gates that the old cells do not already carry, places them near their
+   pins, repairs setup where the change cost slack and routes the changed nets
+   globally. The old cells keep their places.
+4. Each new flop is put on an existing clock leaf of its own clock source, the
+   latest of those with room within 10 um of the nearest, with at most four new
+   flops on a leaf. No clock buffer is added.
+5. The new flops are stitched into the existing chains (see Scan).
+6. The nets whose pins changed or moved lose their wires and are routed again,
+   globally in one incremental session and then in detail. Where a detailed
+   route leaves violations, the nets named in them are routed anew.
+7. The routed database is extracted and timed at SS. Where setup fails, it is
+   repaired with the old cells kept out of the repair, and the changed nets are
+   routed again.
+8. Hold is timed at FF alone by the base's timing ECO stage, ``flow/eco.tcl``,
+   as sign-off times it.
+
+After ECO2, the base's final stage (``flow/finish.tcl`` and ``flow/gds.py``)
+fills the layout and writes the GDS of revision B.
+
+Scan
+----
+
+The cuts between the chains are kept. Moving them would join flops that are
+far apart in the final layout, and the first try, which moved each cut by a few
+flops, left the scan_out paths of three chains 205 ps short of setup in
+functional mode. The new flops are shared out instead, so that the chains stay
+within one flop of each other: each chain is first brought up to the shortest
+length that the new total allows, and the remaining flops go to distinct
+chains. A flop goes to the chains where it adds the least serial wire, between
+the two neighbours where that is least. It takes the serial path that led to
+the later neighbour and drives that neighbour's serial input itself. A wire
+over 20 um gets a buffer at its source, which keeps it off the flop's output
+and off the hold buffers of the path. Scan enable comes from the nearest scan
+flop.
+
+Every new flop is clocked by ``clk`` and goes between two ``clk`` flops, so the
+lockup latch and the ``cfg_clk`` end of the last chain stay as they are. Each
+step writes its chain list, which ``make scan-shift-b`` checks on the final
+netlist of revision B.
+
+Make targets
+------------
+
+``flow/eco_flow.mk`` holds the stages. Each saves a database in
+``BUILD_B`` (``build/rev_b`` by default) and is redone only when the content of
+its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco1``, ``make eco2``
+     - the step's routed and hold-repaired database, ``build/rev_b/ecoN/flow/5_eco.odb``
+   * - ``make final-b``
+     - fill and GDS of revision B, ``build/rev_b/eco2/flow/6_final.gds``
+   * - ``make figures-b``
+     - cells added, removed, resized and moved and nets rerouted, for each step and for revision B against the base
+   * - ``make equiv-eco1``, ``make equiv-b``
+     - the netlist of ECO1 against the RTL with the first patch, and the final netlist against the RTL of revision B
+   * - ``make scan-shift-b``
+     - shift through the chains of revision B on its final netlist
+
+Results
+-------
+
+Figures count cells with signal pins, as sign-off does, so fill, decap and tap
+cells are left out. The base has 205,878 such cells (205,854 placed cells and
+24 macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO1
+     - ECO2
+     - revision B against the base
+   * - new flops
+     - 24
+     - 8
+     - 32
+   * - cells added
+     - 904
+     - 71
+     - 975
+   * - cells removed
+     - 73
+     - 25
+     - 98
+   * - cells resized
+     - 0
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,948
+     - 771
+     - 2,211
+   * - setup at SS, start and end
+     - 27.3 ps, 7.9 ps
+     - 7.9 ps, 9.6 ps
+     - 26.9 ps, 9.5 ps (final stages, with fill)
+   * - arbiter loop at SS, start and end
+     - 197.2 ps, 13.6 ps
+     - 13.6 ps, 10.0 ps
+     -
+   * - hold at FF alone
+     - 7.5 ps
+     - 7.5 ps
+     -
+   * - scan chains
+     - 3,111 or 3,112 flops
+     - 15 of 3,112 and one of 3,111
+     -
+
+Slacks are the flow's own extraction at SS (0.63 V, 100 C, 5% derates). The
+arbiter loop is the worst setup path into the registers of the four arbiters
+and the loss counts. Of ECO1's added cells, 489 come from the merge (the 24 flops
+and 465 gates), 380 are buffers of its setup repair, 28 buffer long serial
+wires and 7 are the renamed registers, which the figures count as removed and
+added. Its merge takes out 66 gates that the new netlist no longer uses, and
+ECO2's takes out 25.
+
+ECO1 costs the loop 184 ps, more than the 150 ps that the base kept for it,
+and leaves 13.6 ps. The loss counts are updated from the grants of all four
+arbiters, so their next state lies behind the grant chain, and the worst path
+runs from an ingress offer register through 26 cells into a loss count. The
+hold stage at FF found 7.5 ps after both steps, over its 4 ps margin, and kept
+each routed database as it was. The final layout has 206,731 cells at 48.3%
+utilization and no router violation after fill.
+
+Both proofs pass. ``make equiv-eco1`` proves the netlist of ECO1 equal to the
+RTL with the first patch, and ``make equiv-b`` the final netlist of revision B
+equal to the RTL with both, each in about a minute. Given the synthesized
+netlist of ECO1 against the RTL of revision B, the same run fails with a
+difference at ``cfg_rdata[1]``, the read of the new flags.
+
+The final netlist has the same 3,368 cells on the clock nets as the base, of
+the same masters and on the same nets. The leaves gained the 32 new flops, and
+the seven renamed registers appear there under their new names.
+
+``make scan-shift-b`` shifts through all 16 chains of the final netlist and
+compares 49,791 bits at the scan outputs. With the scan enable of one flop tied
+low (``tests/cases/stuck_scan_enable.sh`` on a copy of the netlist) the same
+check fails on chain 7, with 3,112 mismatches.
+
+Open items
+----------
+
+Sign-off of revision B has not run. Its configuration,
+``signoff/saumur_xbar_b.toml``, passes ``signoff validate`` only. The figures
+above are the flow's own and count as sign-off's ``frozen`` check does, but
+that check has not compared the layouts. The hand-off views of revision B are
+not made.
