@@ -66,8 +66,9 @@ Open: the constraint and clock checks of the whole sign-off run, stopped by the
 time-out (in `signoff/pending`), and revision B, which carries the two functional
 changes after netlist freeze. Their RTL patches are in `eco/`, with `design_b.json`
 for the revision. Both ECOs are made on the final base layout (`runs/rev_b_1.rst`):
-no cell of the base moved, the arbiter loop keeps 13.6 ps of setup at SS by the
-flow's extraction, and the netlists of both steps are proved equal to their RTL.
+no cell of the base moved, the arbiter loop keeps 13.6 ps of setup at SS after
+ECO1 and 10.0 ps in revision B by the flow's extraction, and the netlists of both
+steps are proved equal to their RTL.
 The testbench runs and sign-off of revision B are still to come. The hand-off views of the final layout are made by
 `make views` (`doc/integration.rst`).
 
