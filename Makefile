@@ -7,6 +7,8 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
 include tb/bench.mk
+include tools/eco.mk
+include flow/eco_flow.mk
 -include model/model.mk
 include scripts/checks.mk
 
