@@ -24,8 +24,13 @@ layout-checks:
 	$(MAKE) place
 	$(MAKE) -j 5 early equiv check-floorplan scan-shift reset-x
 
+# Revision B's bench, coverage and mutants follow the base's, on its patched RTL.
+CONFIG_B = signoff/saumur_xbar_b.toml
+
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	$(MAKE) rtl-b
+	$(SIGNOFF) run $(CONFIG_B) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench_b
 
 early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early

@@ -76,7 +76,7 @@ The testbench runs and sign-off of revision B are still to come. The hand-off vi
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the bench with coverage and mutants, and beside it synthesis, the flow through placement, equivalence of the placed netlist, the floorplan check, scan shift and four-state runs, and the early sign-off check |
+| `make test` | what CI runs: the bench with coverage and mutants on the base and on revision B, and beside it synthesis, the flow through placement, equivalence of the placed netlist, the floorplan check, scan shift and four-state runs, and the early sign-off check |
 | `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing, the timing ECO stage, fill and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
 | `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 4 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the final layout in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the pin order |
