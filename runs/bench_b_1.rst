@@ -54,5 +54,5 @@ other twelve, in the simulator.
 The one survivor is the same kind as the two of the base: the write flag of an
 ingress buffer entry that holds a data beat, which nothing reads unless the
 entry is a control beat. The response throughput of ``workload`` reads 1000 on
-revision B and 999 on the base because the arbitration order differs, and the
-reorder buffer then loses fewer release cycles.
+revision B and 999 on the base. The arbitration order differs between them, and
+the one-beat difference was not traced further.
