@@ -57,20 +57,31 @@ frozen; the testbench (twelve runs, with coverage and mutants); the protocol and
 pipeline models; constraints for both modes; synthesis; floorplan, power grid,
 sixteen scan chains, placement, clock trees, routing, the timing ECO stage, fill
 and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
-148,657 um2) for 48%; the project's own checks (scan shift, four-state reset,
-design figures, clock report), each seen to fail on a planted fault in the
-sign-off's fault list; the whole sign-off run of the routed layout
-(`signoff_4`), with its misses in `signoff/pending`; the hand-off views.
+148,657 um2) for 48%, now a locked goal; the project's own checks (scan shift,
+four-state reset, design figures, clock report), each seen to fail on a planted
+fault in the sign-off's fault list; the whole sign-off run of the routed layout
+(`signoff_4`); the hand-off views of the base; the account of the cells added
+after synthesis (`runs/cells_route_5.rst`).
 
-Open: the constraint and clock checks of the whole sign-off run, stopped by the
-time-out (in `signoff/pending`), and revision B, which carries the two functional
-changes after netlist freeze. Their RTL patches are in `eco/`, with `design_b.json`
-for the revision. Both ECOs are made on the final base layout (`runs/rev_b_1.rst`):
-no cell of the base moved, the arbiter loop keeps 13.6 ps of setup at SS after
-ECO1 and 10.0 ps in revision B by the flow's extraction, and the netlists of both
-steps are proved equal to their RTL.
-The testbench runs and sign-off of revision B are still to come. The hand-off views of the final layout are made by
-`make views` (`doc/integration.rst`).
+Revision B, which carries the two functional changes after netlist freeze, is
+built and not yet signed off. Its RTL is the frozen RTL with two patches in
+`eco/` (read-before-write priority with a loss count per CU port, and the
+unexpected-response flags at register 0x01), reviewed as a plan change
+(`doc/design_review.rst`). The testbench and reference model take
+`+revision=b`, and revision B's bench, coverage and mutants pass in sign-off
+(`runs/bench_b_1.rst`). Both ECOs are made on the final base layout
+(`runs/rev_b_1.rst`, `doc/eco_flow.rst`): no cell of the base moved or was
+resized, the clock tree, pins, outline and power grid are unchanged, the
+arbiter loop keeps 13.6 ps of setup at SS after the first change and 10.0 ps in
+revision B by the flow's extraction, and the netlists of both steps are proved
+equal to their RTL.
+
+Open: the constraint and clock checks (`sdc`, `constrained`, `exceptions`,
+`clocks`) of a whole run of the base, which `signoff_4` left unjudged when its
+3-hour time-out stopped the slow-corner audits; the time-out is now 7 hours and
+`signoff/pending` is empty, so that a whole run can end in a pass. The whole
+sign-off of revision B, the sign-off of the first change alone, the hand-off
+views of revision B, and the release.
 
 ## Building
 
