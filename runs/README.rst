@@ -158,3 +158,23 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0
      - 32,499 (cells), 48.3%
      - `rev_b_1.rst`
+   * - cells_route_5
+     - 40ab26f
+     - account of the cells of route_5 by class
+     - as route_5
+     - as route_5
+     - as route_5
+     - as route_5
+     - as route_5
+     - 6,489 of 32,413 added after synthesis
+     - `cells_route_5.rst`
+   * - bench_b_1
+     - 9e302ff
+     - revision B's bench, coverage and mutants in sign-off
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - `bench_b_1.rst`
