@@ -40,7 +40,8 @@ check-floorplan:
 
 # whole sign-off from a clean checkout
 # The project's own checks and the hand-off views are made from the final layout, and the sign-off
-# run follows even when one of them fails, so that one pass gives every result.
+# run follows even when one of them fails, so that one pass gives every result. Only the base's
+# views are made here, because those of revision B would start its ECOs.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/flow/6_final.v RESET_NETLIST=$(BUILD)/flow/6_final.v FIGURES_DEF=$(BUILD)/flow/6_final.def
@@ -49,7 +50,7 @@ signoff: $(BUILD)/flow/6_final.gds
 	status=0; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) $(FINAL_CHECKS) design-figures scan-shift reset-x || status=1; \
-	$(MAKE) -j 5 views || status=1; \
+	$(MAKE) -j 5 views-base || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

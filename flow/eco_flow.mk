@@ -108,3 +108,10 @@ equiv-eco1: $(ECO1_DIR)/flow/result.v $(ECO1_DIR)/synth/saumur_xbar.v
 
 equiv-b: $(ECO2_DIR)/flow/6_final.v $(ECO2_DIR)/synth/saumur_xbar.v
 	$(MAKE) equiv-rtl EQUIV_RTL=$(ECO2_RTL) EQUIV_RTL_NETLIST=$(ECO2_DIR)/flow/6_final.v EQUIV_STAGES=$(ECO2_DIR)/synth/stages EQUIV_RTL_DIR=$(ECO2_DIR)/equiv
+
+# hand-off views of revision B, by the base's view rules
+VIEW_DIR_B = $(BUILD_B)/views
+
+.PHONY: views-b
+
+$(eval $(call view_rules,views-b,$(ECO2_DIR)/flow,$(VIEW_DIR_B)))

@@ -111,25 +111,35 @@ clock-report:
 
 # hand-off views
 # Each corner's Liberty and each mode's constraints come from a session of their own, so they run side by side.
+# Every view session loads the whole layout, so its thread count is pinned.
 VIEW_DIR = $(BUILD)/views
 VIEW_SESSIONS = SS TT FF func shift
-VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds sdc/saumur_xbar_func.sdc sdc/saumur_xbar_shift.sdc flow/views.tcl
+VIEW_THREADS = 4
+VIEW_SCRIPTS = sdc/saumur_xbar_func.sdc sdc/saumur_xbar_shift.sdc flow/views.tcl
 
-.PHONY: views
+.PHONY: views views-base
 
-views: $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/views_$(session).log) $(VIEW_DIR)/saumur_xbar.gds $(VIEW_DIR)/saumur_xbar.spef
-	@ls $(VIEW_DIR) | grep -v -E '\.(log|stamp)$$'
+views: views-base views-b
+	$(MAKE) check-pin-order
 
-$(VIEW_DIR)/views.stamp: $(FLOW_DIR)/6_final.gds flow-inputs
-	$(call update_stamp,$(VIEW_INPUTS))
+# $(call view_rules,TARGET,LAYOUT_DIR,VIEW_DIR) writes the views of the final layout in LAYOUT_DIR
+define view_rules
+$(1): $(foreach session,$(VIEW_SESSIONS),$(3)/views_$(session).log) $(3)/saumur_xbar.gds $(3)/saumur_xbar.spef
+	@ls $(3) | grep -v -E '\.(log|stamp)$$$$'
 
-$(VIEW_DIR)/views_%.log: $(VIEW_DIR)/views.stamp
-	$(FLOW_ENV) VIEW=$* $(PNR) -exit flow/views.tcl > $@.new 2>&1 || (tail -n 20 $@.new; exit 1)
-	grep -E '^views:' $@.new
-	mv $@.new $@
+$(3)/views.stamp: $(2)/6_final.gds flow-inputs
+	$$(call update_stamp,$(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.gds $(VIEW_SCRIPTS))
 
-$(VIEW_DIR)/saumur_xbar.gds: $(VIEW_DIR)/views.stamp
-	cp $(FLOW_DIR)/6_final.gds $@
+$(3)/views_%.log: $(3)/views.stamp
+	$(FLOW_ENV) VIEW_LAYOUT_DIR=$(2) VIEW_DIR=$(3) VIEW_THREADS=$(VIEW_THREADS) VIEW=$$* $(PNR) -exit flow/views.tcl > $$@.new 2>&1 || (tail -n 20 $$@.new; exit 1)
+	grep -E '^views:' $$@.new
+	mv $$@.new $$@
 
-$(VIEW_DIR)/saumur_xbar.spef: $(VIEW_DIR)/views.stamp
-	cp $(FLOW_DIR)/6_final.spef $@
+$(3)/saumur_xbar.gds: $(3)/views.stamp
+	cp $(2)/6_final.gds $$@
+
+$(3)/saumur_xbar.spef: $(3)/views.stamp
+	cp $(2)/6_final.spef $$@
+endef
+
+$(eval $(call view_rules,views-base,$(FLOW_DIR),$(VIEW_DIR)))

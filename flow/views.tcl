@@ -12,8 +12,18 @@ if {[info exists ::env(BUILD)]} {
   set build_dir $::env(BUILD)
 }
 set flow_dir $build_dir/flow
+if {[info exists ::env(VIEW_LAYOUT_DIR)]} {
+  set flow_dir $::env(VIEW_LAYOUT_DIR)
+}
 set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
+
+if {[info exists ::env(VIEW_THREADS)]} {
+  set_thread_count $::env(VIEW_THREADS)
+}
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
