@@ -7,7 +7,7 @@ ACCOUNT_FLOW ?= $(BUILD)/flow
 ACCOUNT_SYNTH ?= $(BUILD)/synth/saumur_xbar.v
 ACCOUNT_SIGNOFF_POWER ?=
 
-.PHONY: scan-shift reset-x design-figures late-port-clock-fault cell-account
+.PHONY: scan-shift reset-x design-figures late-port-clock-fault cell-account check-pin-order
 
 # The checks name no file as a prerequisite, so that they judge what they are given and never start
 # the flow; each fails when its input is missing.
@@ -31,3 +31,10 @@ late-port-clock-fault:
 # ACCOUNT_SIGNOFF_POWER may name the instance power table of a sign-off run of the same layout.
 cell-account:
 	PNR='$(PNR)' SIM_ACTIVITY='$(SIM_ACTIVITY)' ACCOUNT_SIGNOFF_POWER=$(ACCOUNT_SIGNOFF_POWER) FLOW_HOME=$(FLOW_HOME) scripts/cell_account.sh $(ACCOUNT_FLOW) $(ACCOUNT_SYNTH) $(BUILD)/cell_account
+
+# pin order of the two revisions, which must match pin for pin
+PIN_ORDER_BASE ?= $(BUILD)/views/saumur_xbar_pins.csv
+PIN_ORDER_B ?= $(BUILD)/rev_b/views/saumur_xbar_pins.csv
+
+check-pin-order:
+	$(PYTHON) scripts/check_pin_order.py $(PIN_ORDER_BASE) $(PIN_ORDER_B)
