@@ -93,3 +93,10 @@ build = "tests/cases/stuck_scan_enable.sh build/rev_b/eco2/flow/6_final.v"
 command = "make scan-shift SCAN_NETLIST=build/rev_b/eco2/flow/6_final.v SCAN_CHAINS=build/rev_b/eco2/flow/scan_chains.txt"
 says = "FAIL scan shift"
 needs = ["build/rev_b/eco2/flow/6_final.v", "build/rev_b/eco2/flow/scan_chains.txt"]
+
+[[fault]]
+name = "swapped_pins_b"
+build = "tests/cases/swapped_pins.sh build/rev_b/views/saumur_xbar_pins.csv"
+command = "make check-pin-order"
+says = "FAIL pin order"
+needs = ["build/views/saumur_xbar_pins.csv", "build/rev_b/views/saumur_xbar_pins.csv"]
