@@ -222,5 +222,6 @@ Open items
 Sign-off of revision B has not run. Its configuration,
 ``signoff/saumur_xbar_b.toml``, passes ``signoff validate`` only. The figures
 above are the flow's own and count as sign-off's ``frozen`` check does, but
-that check has not compared the layouts. The hand-off views of revision B are
-not made.
+that check has not compared the layouts. The hand-off views of revision B
+(``make views-b``, in ``build/rev_b/views``) are therefore made from a layout
+that is not yet signed off.

@@ -7,13 +7,36 @@ protocols are given in the interface specification (*Saumur-XBAR interface*).
 These notes give what the top needs beyond them. Figures come from the routed
 layout of run route_5 and its sign-off run signoff_4 (see ``runs/``).
 
+The block ships as two revisions with the same top module, ports, outline and
+pin order. Revision B is the base layout with the two changes after netlist
+freeze made as ECOs (*Saumur-XBAR specification*, Changes planned after netlist
+freeze). Its layout is described in *Saumur-XBAR revision B layout*.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout to
-``build/views``. Each corner's timing model is written in a session of its own,
-because with several corners loaded the fast model takes the slow corner's
-clock-to-output delays and hides hold misses at the top.
+``make views`` writes the hand-off views of both revisions and then compares
+their pin order (``make check-pin-order``). ``make views-base`` and
+``make views-b`` write those of one revision alone. Each set is made from that
+revision's final layout and the netlist written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - final layout
+     - views
+   * - base
+     - ``build/flow/6_final.odb``, made by ``make final``
+     - ``build/views``
+   * - B
+     - ``build/rev_b/eco2/flow/6_final.odb``, made by ``make final-b``
+     - ``build/rev_b/views``
+
+Both folders hold the same files under the same names. Each corner's timing
+model is written in a session of its own, because with several corners loaded
+the fast model takes the slow corner's clock-to-output delays and hides hold
+misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +68,19 @@ constraints carry port budgets against an inner clock pin at the mean arrival,
 so they serve flat timing of the top with the netlist and the parasitics, and
 not timing against the models.
 
+The base's views come from the layout that sign-off judged. Sign-off of
+revision B has not run, so its timing models and parasitics are those of the
+flow's own layout and extraction and are not yet signed off.
+
 Pins
 ----
 
 The pin order lists every signal pin with its edge, layer and centre, edge by
 edge clockwise from the north-west corner. Pins lie on the die edge, 2.16 um
-outside the core.
+outside the core. Revision B keeps the base's pins, so one pin order serves
+both. ``make check-pin-order`` fails when the two revisions' lists differ in
+the name, direction or edge of any pin or in their order, and names the first
+difference.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +159,56 @@ number, 3,109 or 3,110 flip-flops each. ``scan_en`` high selects shift, and
 both clocks then run at 100 MHz. Each scan flip-flop inverts the data it
 shifts, and chain 15 ends on the ``cfg_clk`` flip-flops behind a lockup latch,
 so its last stages follow ``cfg_clk`` (specification, Scan).
+
+Revision B
+----------
+
+Revision B differs from the base at the register port and in the arbitration
+of the request channels. The ports and their timing budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - revision B
+   * - register 0x01
+     - reserved, reads zero, writes are ignored
+     - ``UNEXPECTED``, bit N set when a response beat to CU port N is dropped, cleared by writing one to it
+   * - channel arbitration
+     - round robin over every port that offers a packet
+     - reads ahead of writes, round robin within each, until a write has lost four times
+   * - loss counts
+     - none
+     - one 3-bit count per CU port, from 0 to 4
+   * - flip-flops
+     - 3,109 or 3,110 in each of the 16 scan chains
+     - 32 more (24 in the loss counts, 8 flags), 3,111 or 3,112 in each chain
+
+The rules of ``UNEXPECTED`` are given in the interface specification
+(Register port), and the loss counts and the longest wait of a read or a write
+under them in its L2 request port section (Arbitration).
+
+The clock tree, macros and pins of the base are kept, and the new flip-flops
+hang on existing clock leaves. The clock figures above are those of the base,
+and the clock report has not been run on revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (flow's extraction)
+     - base (route_5)
+     - revision B (rev_b_1)
+   * - setup at SS
+     - +26.9 ps
+     - +9.5 ps
+   * - arbiter loop at SS
+     - +197.2 ps
+     - +10.0 ps
+   * - hold at FF alone
+     - +7.5 ps
+     - +7.5 ps
+
+The flow's extraction read the base's setup 14.5 ps worse than sign-off, which
+gave +41.4 ps at SS and +7.3 ps of hold at FF. Revision B's slacks are the
+flow's own until its sign-off has run.
