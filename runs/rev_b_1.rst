@@ -83,3 +83,26 @@ endpoints.
 Sign-off of revision B has not run, so its slacks, the ``frozen`` check and
 the goals are unjudged. The slacks above are the flow's own extraction, which
 read the base 14.5 ps worse than sign-off.
+
+Rebuild and hand-off views
+--------------------------
+
+At commit 3621dfb, ``make final-b`` ran again from the final base layout with 4
+threads in 18 minutes 44 seconds, and printed the same ``eco:`` and ``final:``
+lines as above. ``make -j 2 views`` then wrote the views of both revisions in
+2 minutes 49 seconds, two sessions at a time, and ``make check-pin-order``
+passed:
+
+.. code-block:: text
+
+   views: pins north 112, east 2100, south 2148, west 2100
+   PASS pin order: 6460 pins in the same order and on the same edges (north 112, east 2100, south 2148, west 2100)
+
+The pin lists and abstracts of the two revisions are equal byte for byte, layers
+and pin centres included, and the base's views are equal to those that the view
+rules wrote before this change.
+With the first two north pins of revision B's list swapped
+(``tests/cases/swapped_pins.sh`` on a copy), the check failed with
+``FAIL pin order: position 1 is scan_in[0],input,north`` in the base and
+``scan_in[1]`` in the copy. Revision B's timing models come from the flow's
+layout and extraction and are not signed off.
