@@ -178,3 +178,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - none
      - none
      - `bench_b_1.rst`
+   * - signoff_b_1
+     - a9f47c9 (layout by the flow of eb9b48d)
+     - revision B: equiv, frozen, slack, electrical, corners
+     - +27.2
+     - 0
+     - +7.3 at FF, +18.1 at SS
+     - as rev_b_1
+     - not run
+     - 32,499 (cells), 48.3%
+     - `signoff_b_1.rst`
