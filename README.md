@@ -74,7 +74,9 @@ unexpected-response flags at register 0x01), reviewed as a plan change
 resized, the clock tree, pins, outline and power grid are unchanged, the
 arbiter loop keeps 13.6 ps of setup at SS after the first change and 10.0 ps in
 revision B by the flow's extraction, and the netlists of both steps are proved
-equal to their RTL. `make views` builds the hand-off views of both revisions
+equal to their RTL. In sign-off (`runs/signoff_b_1.rst`, logic and timing
+only), revision B passes equivalence, the frozen items, slack and the
+electrical checks, with +27.2 ps of setup at SS and +7.3 ps of hold at FF. `make views` builds the hand-off views of both revisions
 and checks that their pin order is the same (`doc/integration.rst`); revision
 B's timing models come from the flow's layout until its sign-off.
 
