@@ -188,3 +188,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - not run
      - 32,499 (cells), 48.3%
      - `signoff_b_1.rst`
+   * - signoff_5
+     - 3fe3d4e (layout), 40ab26f (run)
+     - whole sign-off with the audits, both modes, SS, TT and FF
+     - +41.4
+     - 0
+     - +7.3 at FF, +18.6 at SS
+     - as route_5
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,413 (cells), 48.3%
+     - `signoff_5.rst`

@@ -10,45 +10,44 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 ![routed layout](runs/route_5/layout.png)
 
 The design is **not signed off**. The RTL is frozen. The whole sign-off run
-`signoff_4` of the routed layout `route_5` (flow of commit `3fe3d4e`), in both
-modes at SS, TT and FF, is recorded in `runs/signoff_4.rst` with what it has
-reported: 26 checks pass, among them setup and hold at every corner in both
-modes, port buffers, IR drop, DRC, the router's rules, LVS, parasitics, power,
-crossings, equivalence, the gate-level bench, the goals and the planted faults.
-Four fail with one cause: the slow-corner constraint audits, which need about
-5 hours at this size by the pace of their first pass, were stopped by the 3-hour time-out of the
-configuration, so the constraint checks (`sdc`, `constrained`, `exceptions`)
-and the clock check judged nothing. The time-out is now 7 hours, and the
-pending list is empty, so that the next whole run can end in a pass.
+`signoff_5` of the routed layout `route_5` (flow of commit `3fe3d4e`), made
+with `--release` at commit `40ab26f` in both modes at SS, TT and FF, passed 30
+checks, the constraint audits and the clock check among them
+(`runs/signoff_5.rst`). It failed one item: `runs/signoff.csv`, written by the
+earlier run `signoff_4` whose audits were stopped, lacks the four figures that
+only the audits give. That item stands in `signoff/pending` until a recorded
+run of the constraint checks renews them. Revision B, which carries the two
+functional changes after netlist freeze, is built by ECOs on that layout and
+is not yet signed off (see Status).
 
 ## Targets and results
 
 Figures come from the routed layout of commit `3fe3d4e` (run `route_5`) and
-its whole sign-off run at commit `7ef78a1` (`runs/signoff_4.rst`), except where
+its whole sign-off run at commit `40ab26f` (`runs/signoff_5.rst`), except where
 the last column names another run. Slacks marked "flow" are the flow's own extraction; the others are
 sign-off's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS (sign-off); +26.9 ps (flow) | `runs/signoff_4.rst`, `runs/route_5.rst` |
-| hold at FF and SS | >= 0 | met: +7.3 ps at FF, +18.6 ps at SS (sign-off); +7.5 ps at FF alone (flow) | `runs/signoff_4.rst`, `runs/route_5.rst` |
-| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_4.rst` |
-| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_4.rst` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on 597e6fd, `runs/signoff_4.rst` |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; the early check passes; the whole run's audit was stopped by its time-out (pending) | CI on 597e6fd, `runs/signoff_4.rst` |
-| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/signoff_4.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS (sign-off); +26.9 ps (flow) | `runs/signoff_5.rst`, `runs/route_5.rst` |
+| hold at FF and SS | >= 0 | met: +7.3 ps at FF, +18.6 ps at SS (sign-off); +7.5 ps at FF alone (flow) | `runs/signoff_5.rst`, `runs/route_5.rst` |
+| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_5.rst` |
+| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_5.rst` |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; sdc, constrained and exceptions pass | `runs/signoff_5.rst` |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; sdc, constrained and exceptions pass | `runs/signoff_5.rst` |
+| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/signoff_5.rst` |
 | ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (the placement of route_5 too) | `runs/route_4.rst` |
 | pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/route_4.rst` |
-| port-register clock skew | within 50 ps of the mean arrival | 24.8 ps at SS, 19.4 ps at TT (clock report); the sign-off clock check was stopped by its time-out (pending) | `runs/signoff_4.rst` |
-| clock-pin slew | at most 60 ps at TT | 27.4 ps (clock report) | `runs/signoff_4.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_4.rst` |
-| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | `runs/signoff_4.rst` |
-| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | `runs/signoff_4.rst` |
+| port-register clock skew | within 50 ps of the mean arrival | 28.9 ps at SS, 23.2 ps at TT, 19.1 ps at FF (sign-off's clock check); 24.8 ps at SS (clock report) | `runs/signoff_5.rst` |
+| clock-pin slew | at most 60 ps at TT | 27.1 ps (sign-off), 27.4 ps (clock report) | `runs/signoff_5.rst` |
+| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_5.rst` |
+| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | `runs/signoff_5.rst` |
+| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | `runs/signoff_5.rst` |
 | request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
 | zero-load latency, response | <= 7 cycles | 4 | bench `latency` |
-| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis), 205,854 placed | `runs/signoff_4.rst`, `runs/synth_1.rst` |
+| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis), 205,854 placed | `runs/signoff_5.rst`, `runs/synth_1.rst` |
 
 ## Status
 
@@ -60,7 +59,7 @@ and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 148,657 um2) for 48%, now a locked goal; the project's own checks (scan shift,
 four-state reset, design figures, clock report), each seen to fail on a planted
 fault in the sign-off's fault list; the whole sign-off run of the routed layout
-(`signoff_4`); the hand-off views of the base; the account of the cells added
+with the constraint audits and the clock check (`signoff_5`); the hand-off views of the base; the account of the cells added
 after synthesis (`runs/cells_route_5.rst`).
 
 Revision B, which carries the two functional changes after netlist freeze, is
@@ -80,12 +79,11 @@ electrical checks, with +27.2 ps of setup at SS and +7.3 ps of hold at FF. `make
 and checks that their pin order is the same (`doc/integration.rst`); revision
 B's timing models come from the flow's layout until its sign-off.
 
-Open: the constraint and clock checks (`sdc`, `constrained`, `exceptions`,
-`clocks`) of a whole run of the base, which `signoff_4` left unjudged when its
-3-hour time-out stopped the slow-corner audits; the time-out is now 7 hours and
-`signoff/pending` is empty, so that a whole run can end in a pass. The whole
-sign-off of revision B, the sign-off of the first change alone, and the
-release.
+Open: the `record` item of the base's whole run (`signoff/pending`), which
+waits for a recorded run of the constraint checks; the whole sign-off of
+revision B, the sign-off of the first change alone, and the release, for which
+both revisions need whole runs with `--release` at the release commit, since
+the testbench and make files changed after `40ab26f`.
 
 ## Building
 
@@ -150,14 +148,13 @@ listed in [tools/README.rst](tools/README.rst).
 - Global routing leaves a few edges over the layer reserve (with free tracks),
   which detailed routing clears; the stage stops only on an edge with no free
   track.
-- Hold at FF has 7.3 ps to spare (signoff_4). The flow's route stage times both corners in
+- Hold at FF has 7.3 ps to spare (signoff_5). The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
-- A whole sign-off run takes about 7 hours at this size, and 20 minutes more to
-  rebuild the layout on a new machine. The slow-corner constraint audits go
-  port by port, twice, at about 1.2 s for each of the 6,455 ports, and take
-  about 5 hours. In `signoff_4` the configuration's 3-hour time-out stopped
-  them, so the constraint and clock checks are not yet judged on a routed
-  layout.
-- CI takes about 24 minutes (23.5 on a clean clone of 597e6fd), over the 20 it
-  aims at. The early sign-off check takes about 20 of them.
+- A whole sign-off run takes about 7 hours at this size (7 hours 3 minutes in
+  `signoff_5`, with other work on the machine), and 20 minutes more to rebuild
+  the layout on a new machine. The slow-corner constraint audits go port by
+  port, twice, over the 6,455 ports, and took 4 hours 48 minutes.
+- CI takes about 22 minutes (21.6 on a clean clone of e2020ce, with revision
+  B's bench), over the 20 it aims at. The early sign-off check takes about 18
+  of them.
