@@ -19,8 +19,8 @@ do not make the final stage's count. It is written to
 Power is an estimate. The workload test of the bench was run on the routed
 netlist in the simulator, four-state and without delays, in 94 s, and each
 net's toggles were given to every pin on it. The timer then took power at TT
-from the final SPEF, 152.7 mW with 68.0 mW in the 24 macros. A whole sign-off
-run of the same layout, in progress while this record was made, wrote the power
+from the final SPEF, 152.7 mW with 68.0 mW in the 24 macros. The whole sign-off
+run signoff_5 of the same layout wrote the power
 of each instance from its own workload run. Its instances add to 151.0 mW,
 68.0 mW of it in the macros, and the limits add 4 mW to each macro, which makes
 the 247.0 mW of signoff_4 with 164.0 mW in the macros. Class by class the two
