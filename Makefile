@@ -38,20 +38,38 @@ early: $(BUILD)/flow/3_place.def
 check-floorplan:
 	$(PNR) -exit -no_init scripts/check_floorplan.tcl
 
-# whole sign-off from a clean checkout
-# The project's own checks and the hand-off views are made from the final layout, and the sign-off
-# run follows even when one of them fails, so that one pass gives every result. Only the base's
-# views are made here, because those of revision B would start its ECOs.
+# whole sign-off of both revisions from a clean checkout
+# Each revision's own checks and hand-off views are made from its final layout, and its sign-off run
+# follows even when one of them fails, so that one pass gives every result. The two runs go one after
+# the other, since each needs most of the machine's memory. Revision B's layout starts from the base's.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/flow/6_final.v RESET_NETLIST=$(BUILD)/flow/6_final.v FIGURES_DEF=$(BUILD)/flow/6_final.def
+FINAL_CHECKS_B = RESET_NETLIST=$(ECO2_DIR)/flow/6_final.v RESET_RTL_FILES=$(ECO2_RTL)/files.f \
+  FIGURES_DEF=$(ECO2_DIR)/flow/6_final.def CHECKS_DIR=$(BUILD_B)/checks
 
-signoff: $(BUILD)/flow/6_final.gds
+.PHONY: signoff-base signoff-b
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-b || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/flow/6_final.gds
 	status=0; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) $(FINAL_CHECKS) design-figures scan-shift reset-x || status=1; \
 	$(MAKE) -j 5 views-base || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-b: $(ECO2_DIR)/flow/6_final.gds
+	status=0; \
+	$(MAKE) clock-report CLOCK_REPORT_DIR=$(ECO2_DIR)/flow || status=1; \
+	$(MAKE) $(FINAL_CHECKS_B) design-figures scan-shift-b reset-x || status=1; \
+	$(MAKE) -j 5 views || status=1; \
+	$(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

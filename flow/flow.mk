@@ -105,9 +105,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
 	$(FLOW_ENV) $(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 || (tail -n 20 $(FLOW_DIR)/6_final_gds.log; exit 1)
 	tail -n 1 $(FLOW_DIR)/6_final_gds.log
 
-# clock figures of the final layout
+# clock figures of the final layout (CLOCK_REPORT_DIR names another layout's folder, such as revision B's)
+CLOCK_REPORT_DIR ?= $(FLOW_DIR)
+
 clock-report:
-	$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_DIR)/6_final.odb $(PNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/6_final_clock.log 2>&1; status=$$?; grep -E '^(clk|cfg_clk|FAIL|clock report)' $(FLOW_DIR)/6_final_clock.log; exit $$status
+	$(FLOW_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DIR)/6_final.odb $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/6_final_clock.log 2>&1; status=$$?; grep -E '^(clk|cfg_clk|FAIL|clock report)' $(CLOCK_REPORT_DIR)/6_final_clock.log; exit $$status
 
 # hand-off views
 # Each corner's Liberty and each mode's constraints come from a session of their own, so they run side by side.

@@ -2,6 +2,7 @@ CHECKS_DIR = $(BUILD)/checks
 SCAN_NETLIST ?= $(BUILD)/flow/3_place.v
 SCAN_CHAINS ?= $(BUILD)/flow/scan_chains.txt
 RESET_NETLIST ?= $(BUILD)/flow/3_place.v
+RESET_RTL_FILES ?= rtl/files.f
 FIGURES_DEF ?= $(BUILD)/flow/3_place.def
 ACCOUNT_FLOW ?= $(BUILD)/flow
 ACCOUNT_SYNTH ?= $(BUILD)/synth/saumur_xbar.v
@@ -16,7 +17,7 @@ scan-shift:
 	SIM_GATE='$(SIM_GATE)' FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_shift
 
 reset-x:
-	SIM_RTL='$(SIM_RTL)' SIM_GATE='$(SIM_GATE)' FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck $(CHECKS_DIR)/reset_x $(RESET_NETLIST)
+	RESET_RTL_FILES=$(RESET_RTL_FILES) SIM_RTL='$(SIM_RTL)' SIM_GATE='$(SIM_GATE)' FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck $(CHECKS_DIR)/reset_x $(RESET_NETLIST)
 
 design-figures:
 	FIGURES_DEF=$(FIGURES_DEF) FLOW_HOME=$(FLOW_HOME) $(PNR) -exit -no_init scripts/design_figures.tcl
