@@ -42,7 +42,10 @@ check-floorplan:
 # Each revision's own checks and hand-off views are made from its final layout, and its sign-off run
 # follows even when one of them fails, so that one pass gives every result. The two runs go one after
 # the other, since each needs most of the machine's memory. Revision B's layout starts from the base's.
-SIGNOFF_THREADS ?= 4
+# The sign-off run times each mode at three corners side by side, one thread each, and the slow
+# corner's constraint audit of each mode (about 5 hours) waits for a free thread: at 3 threads or fewer
+# the two audits run one after the other. 12 threads leave the machine three cores.
+SIGNOFF_THREADS ?= 12
 SIGNOFF_ARGS ?=
 FINAL_CHECKS = SCAN_NETLIST=$(BUILD)/flow/6_final.v RESET_NETLIST=$(BUILD)/flow/6_final.v FIGURES_DEF=$(BUILD)/flow/6_final.def
 FINAL_CHECKS_B = RESET_NETLIST=$(ECO2_DIR)/flow/6_final.v RESET_RTL_FILES=$(ECO2_RTL)/files.f \

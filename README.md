@@ -91,7 +91,7 @@ the testbench and make files changed after `40ab26f`.
 |---|---|
 | `make test` | what CI runs: the bench with coverage and mutants on the base and on revision B, and beside it synthesis, the flow through placement, equivalence of the placed netlist, the floorplan check, scan shift and four-state runs, and the early sign-off check |
 | `make synth`, `make place`, `make final` | synthesis, the flow through placement, and through routing, the timing ECO stage, fill and GDS, each stage saved in `build/flow` and redone only when its inputs' content changes |
-| `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 4 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the whole flow, the project's own checks on the final layout, and the whole sign-off run (`SIGNOFF_THREADS`, 12 by default; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the base in `build/views` and of revision B in `build/rev_b/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode and the pin order), then `make check-pin-order`, which fails where the two pin orders differ; `make views-base` and `make views-b` make one set |
 | `make rtl-eco1`, `make rtl-b` | the frozen RTL with the first change, and revision B with both, in `build/rtl_eco1` and `build/rtl_b` |
 | `make final-b`, `make figures-b`, `make equiv-eco1`, `make equiv-b`, `make scan-shift-b` | the two ECOs, fill and GDS of revision B in `build/rev_b`, their change figures, the proofs of both steps against their RTL, and scan shift on the final netlist |
