@@ -198,3 +198,23 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,413 (cells), 48.3%
      - `signoff_5.rst`
+   * - record_base_1
+     - 3fe3d4e (layout, rebuilt), 49159b2 (run)
+     - the base's constraint audits with ``--record``, both modes at SS
+     - not judged
+     - not judged
+     - not judged
+     - as route_5
+     - not run
+     - as route_5
+     - `record_base_1.rst`
+   * - record_b_1
+     - 49159b2 (layout rebuilt and runs)
+     - revision B: every check in five ``--only`` runs, its figures recorded
+     - +27.2
+     - 0
+     - +7.3 at FF, +18.1 at SS
+     - as rev_b_1
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,499 (cells), 48.3%
+     - `record_b_1.rst`
