@@ -47,8 +47,8 @@ in the commit that takes the renewed ``runs/signoff.csv``, which leaves no
 pending row in the project.
 
 The audits took 2 hours 10 minutes here against 4 hours 48 minutes in
-``signoff_5``, on the same layout and constraints. That run shared an older
-machine with other work. This machine rebuilt the base in 5 minutes, where
+``signoff_5``, on the same layout and constraints. That run shared its machine
+with other work. This machine rebuilt the base in 5 minutes, where
 the record of ``signoff_4`` gives 20, and CI took 11 minutes on a clean clone
 of 311f830 where earlier records give about 22, so the machine accounts for
 most of the difference. A whole run on it is therefore expected to take about

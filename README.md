@@ -7,47 +7,52 @@ one arbitrated request channel and one broadcast response bus per L2 channel,
 register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 1.0 GHz with 24 `fakeram7_64x256` macros.
 
-![routed layout](runs/route_5/layout.png)
+<img src="runs/route_5/layout.png" alt="routed layout of the base" width="300">
 
-The design is **not signed off**. The RTL is frozen. The whole sign-off run
-`signoff_5` of the routed layout `route_5` (flow of commit `3fe3d4e`), made
-with `--release` at commit `40ab26f` in both modes at SS, TT and FF, passed 30
-checks, the constraint audits and the clock check among them
-(`runs/signoff_5.rst`). It failed one item: `runs/signoff.csv`, written by the
-earlier run `signoff_4` whose audits were stopped, lacks the four figures that
-only the audits give. That item stands in `signoff/pending` until a recorded
-run of the constraint checks renews them. Revision B, which carries the two
-functional changes after netlist freeze, is built by ECOs on that layout and
-is not yet signed off (see Status).
+The design is **not signed off**. The RTL is frozen, and the block ships as two
+revisions: the base `saumur_xbar`, and revision B `saumur_xbar_b`, which
+carries the two functional changes after netlist freeze, made by ECOs on the
+base's final layout. Every check of the sign-off command has passed on each
+revision, but neither has yet had the whole run with `--release` that signs it
+off:
+
+- the base's whole run `signoff_5` (routed layout `route_5`, flow of commit
+  `3fe3d4e`, run at `40ab26f`) passed 30 checks and failed only its record of
+  figures, which lacked the four that the constraint audits give. A recorded run
+  of those audits (`record_base_1`, at `49159b2`) has written them, and the
+  pending list is empty since `cf7474f`;
+- revision B, rebuilt at `49159b2`, passed every check in five runs of some
+  checks each, which also recorded its figures (`runs/record_b_1.rst`).
 
 ## Targets and results
 
-Figures come from the routed layout of commit `3fe3d4e` (run `route_5`) and
-its whole sign-off run at commit `40ab26f` (`runs/signoff_5.rst`), except where
-the last column names another run. Slacks marked "flow" are the flow's own extraction; the others are
-sign-off's.
+The base's figures come from its routed layout (`route_5`) and the whole
+sign-off run `signoff_5`; revision B's from its layout rebuilt at `49159b2` and
+the sign-off runs of `record_b_1`, except where a run is named. Slacks marked
+"flow" are the flow's own extraction; the others are sign-off's.
 
-| target | specification | measured | run |
+| target | specification | base (`runs/signoff_5.rst`) | revision B (`runs/record_b_1.rst`) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS (sign-off); +26.9 ps (flow) | `runs/signoff_5.rst`, `runs/route_5.rst` |
-| hold at FF and SS | >= 0 | met: +7.3 ps at FF, +18.6 ps at SS (sign-off); +7.5 ps at FF alone (flow) | `runs/signoff_5.rst`, `runs/route_5.rst` |
-| register port clock | 100 MHz, asynchronous | crossings pass in both modes | `runs/signoff_5.rst` |
-| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | `runs/signoff_5.rst` |
-| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; sdc, constrained and exceptions pass | `runs/signoff_5.rst` |
-| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; sdc, constrained and exceptions pass | `runs/signoff_5.rst` |
-| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | `runs/signoff_5.rst` |
-| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (the placement of route_5 too) | `runs/route_4.rst` |
-| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes | `runs/route_4.rst` |
-| port-register clock skew | within 50 ps of the mean arrival | 28.9 ps at SS, 23.2 ps at TT, 19.1 ps at FF (sign-off's clock check); 24.8 ps at SS (clock report) | `runs/signoff_5.rst` |
-| clock-pin slew | at most 60 ps at TT | 27.1 ps (sign-off), 27.4 ps (clock report) | `runs/signoff_5.rst` |
-| SLVT share | at most 32% of cells | 0% (LVT only) | `runs/signoff_5.rst` |
-| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | `runs/signoff_5.rst` |
-| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | `runs/signoff_5.rst` |
-| request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 | bench `workload` |
-| response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 | bench `workload` |
-| zero-load latency, request | <= 7 cycles | 6 (read 4, write 6) | bench `latency` |
-| zero-load latency, response | <= 7 cycles | 4 | bench `latency` |
-| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis), 205,854 placed | `runs/signoff_5.rst`, `runs/synth_1.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS; +26.9 ps (flow, `route_5`) | met at every corner in both modes: +27.2 ps at SS; +9.5 ps (flow, `rev_b_1`) |
+| hold at FF and SS | >= 0 | +7.3 ps at FF, +18.6 ps at SS | +7.3 ps at FF, +18.1 ps at SS |
+| register port clock | 100 MHz, asynchronous | crossings pass in both modes | crossings pass in both modes |
+| modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | the same; 16 chains of 3,111 or 3,112; shift simulation passes |
+| uncertainty | 30 ps setup, 8 ps hold | in both SDCs; sdc, constrained and exceptions pass | the same SDCs; sdc, constrained and exceptions pass |
+| port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; sdc, constrained and exceptions pass | the same |
+| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | 48.3% on the same outline |
+| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (`runs/route_4.rst`) | both changes placed in it; no base cell moved or resized (goal: at most 4,117) |
+| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes (`runs/route_4.rst`); no net above M7 | the same pins; the pin-order check passes; no net above M7 |
+| port-register clock skew | within 50 ps of the mean arrival | 28.9 ps at SS, 23.2 ps at TT, 19.1 ps at FF; 24.8 ps at SS (clock report) | 30.4 ps at SS, 24.7 ps at TT, 20.4 ps at FF; 26.7 ps at SS (clock report) |
+| clock-pin slew | at most 60 ps at TT | 27.1 ps (sign-off), 27.4 ps (clock report) | 28.4 ps (sign-off), 29.4 ps (clock report) |
+| SLVT share | at most 32% of cells | 0% (LVT only) | 0% |
+| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247.0 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | 1.32% on VDD, 1.07% on VSS, 246.8 mW |
+| DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | the same, on revision B's GDS |
+| request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 (bench `workload`) | 1000 |
+| response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 (bench `workload`) | 1000 |
+| zero-load latency, request | <= 7 cycles | 6 (read 4, write 6; bench `latency`) | 6 |
+| zero-load latency, response | <= 7 cycles | 4 (bench `latency`) | 4 |
+| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis, `runs/synth_1.rst`), 205,854 placed | 124,589 at synthesis, 206,731 placed |
+| die area | at most 148,657 um2 (locked goal) | 148,656.5 um2 | 148,656.5 um2 |
 
 ## Status
 
@@ -59,31 +64,30 @@ and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 148,657 um2) for 48%, now a locked goal; the project's own checks (scan shift,
 four-state reset, design figures, clock report), each seen to fail on a planted
 fault in the sign-off's fault list; the whole sign-off run of the routed layout
-with the constraint audits and the clock check (`signoff_5`); the hand-off views of the base; the account of the cells added
-after synthesis (`runs/cells_route_5.rst`).
+with the constraint audits and the clock check (`signoff_5`), and the recorded
+run of the audits that completes its figures (`record_base_1`); the hand-off
+views of both revisions; the account of the cells added after synthesis
+(`runs/cells_route_5.rst`).
 
-Revision B, which carries the two functional changes after netlist freeze, is
-built and not yet signed off. Its RTL is the frozen RTL with two patches in
-`eco/` (read-before-write priority with a loss count per CU port, and the
-unexpected-response flags at register 0x01), reviewed as a plan change
-(`doc/design_review.rst`). The testbench and reference model take
-`+revision=b`, and revision B's bench, coverage and mutants pass in sign-off
-(`runs/bench_b_1.rst`). Both ECOs are made on the final base layout
-(`runs/rev_b_1.rst`, `doc/eco_flow.rst`): no cell of the base moved or was
-resized, the clock tree, pins, outline and power grid are unchanged, the
-arbiter loop keeps 13.6 ps of setup at SS after the first change and 10.0 ps in
-revision B by the flow's extraction, and the netlists of both steps are proved
-equal to their RTL. In sign-off (`runs/signoff_b_1.rst`, logic and timing
-only), revision B passes equivalence, the frozen items, slack and the
-electrical checks, with +27.2 ps of setup at SS and +7.3 ps of hold at FF. `make views` builds the hand-off views of both revisions
-and checks that their pin order is the same (`doc/integration.rst`); revision
-B's timing models come from the flow's layout until its sign-off.
+Revision B's RTL is the frozen RTL with two patches in `eco/` (read-before-write
+priority with a loss count per CU port, and the unexpected-response flags at
+register 0x01), reviewed as a plan change (`doc/design_review.rst`). The
+testbench and reference model take `+revision=b`, and revision B's bench,
+coverage and mutants pass in sign-off (`runs/bench_b_1.rst`). Both ECOs are
+made on the final base layout (`runs/rev_b_1.rst`, `doc/eco_flow.rst`): no cell
+of the base moved or was resized, the clock tree, pins, outline and power grid
+are unchanged, the arbiter loop keeps 13.6 ps of setup at SS after the first
+change and 10.0 ps in revision B by the flow's extraction, and the netlists of
+both steps are proved equal to their RTL. On a new machine at `49159b2`, every
+sign-off check passed on revision B's rebuilt layout in runs of a few checks
+each, and its figures are recorded (`runs/record_b_1.rst`). `make views`
+builds the hand-off views of both revisions and checks that their pin order
+is the same (`doc/integration.rst`).
 
-Open: the `record` item of the base's whole run (`signoff/pending`), which
-waits for a recorded run of the constraint checks; the whole sign-off of
-revision B, the sign-off of the first change alone, and the release, for which
-both revisions need whole runs with `--release` at the release commit, since
-the testbench and make files changed after `40ab26f`.
+Open: the whole sign-off run of each revision with `--release`, which the
+release 1.0 needs at one commit, with nothing in the pending list (empty since
+`cf7474f`); the logic and timing run of the layout with the first change
+alone (`signoff/saumur_xbar_eco1.toml`).
 
 ## Building
 
@@ -151,10 +155,12 @@ listed in [tools/README.rst](tools/README.rst).
 - Hold at FF has 7.3 ps to spare (signoff_5). The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
-- A whole sign-off run takes about 7 hours at this size (7 hours 3 minutes in
-  `signoff_5`, with other work on the machine), and 20 minutes more to rebuild
-  the layout on a new machine. The slow-corner constraint audits go port by
-  port, twice, over the 6,455 ports, and took 4 hours 48 minutes.
-- CI takes about 22 minutes (21.6 on a clean clone of e2020ce, with revision
-  B's bench), over the 20 it aims at. The early sign-off check takes about 18
-  of them.
+- A whole sign-off run took 7 hours 3 minutes in `signoff_5`, on the machine of
+  that session, shared with other work; the slow-corner constraint audits, which go
+  port by port over the 6,455 ports, took 4 hours 48 minutes of it. On the
+  machine of `record_base_1` the same audits took 2 hours 10 minutes, and
+  rebuilding both layouts from committed files 15 minutes; a whole run there has
+  not been timed. At 3 sign-off threads or fewer the two audits run one after
+  the other (`make signoff` uses 12).
+- CI took 11 minutes on a clean clone of 311f830 (21.6 minutes on a clean
+  clone of e2020ce, on an earlier machine).
