@@ -173,9 +173,10 @@ What this shows and what it does not
 
 Every check of the sign-off command has now passed on revision B's layout as
 ``make final-b`` rebuilds it at 49159b2, in these five runs of this session
-(``lock`` and ``rebuilt`` aside: a work tree outside the project's folder
-has no locked copy to compare, and revision B's configuration lists no
-rebuilt view; ``design``, ``coverage`` and ``mutants`` passed in the wider
+(``lock``, ``rebuilt`` and ``levels`` aside: a work tree outside the
+project's folder has no locked copy to compare, revision B's configuration
+lists no rebuilt view, and no run here judged ``levels``, which has no
+hardened block to judge on the base; ``design``, ``coverage`` and ``mutants`` passed in the wider
 try that was stopped, and in CI on a clean clone of 311f830). No whole run of
 revision B has been made. The figures are now in ``runs/signoff.csv``, so the
 whole run with ``--release`` that revision B's sign-off needs can be made.
