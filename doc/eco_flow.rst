@@ -219,9 +219,13 @@ check fails on chain 7, with 3,112 mismatches.
 Open items
 ----------
 
-Sign-off of revision B has not run. Its configuration,
-``signoff/saumur_xbar_b.toml``, passes ``signoff validate`` only. The figures
-above are the flow's own and count as sign-off's ``frozen`` check does, but
-that check has not compared the layouts. The hand-off views of revision B
-(``make views-b``, in ``build/rev_b/views``) are therefore made from a layout
-that is not yet signed off.
+Every check of the sign-off command has passed on revision B's layout, in
+runs of a few checks each on the layout rebuilt at 49159b2 (run record
+``record_b_1``): among them ``frozen``, which compared the layouts and found
+no change to the clock tree beyond the listed flip-flops and none to the pins,
+pin order or outline, and the goal that bounds ``cells_moved`` (0 against at
+most 4,117). Sign-off gives +27.2 ps of setup at SS and +7.3 ps of hold at FF.
+Revision B has not yet had the whole run with ``--release`` that signs it off,
+so the hand-off views of revision B (``make views-b``, in
+``build/rev_b/views``) come from a layout that every check has passed but that
+is not yet signed off.

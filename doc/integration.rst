@@ -68,9 +68,11 @@ constraints carry port budgets against an inner clock pin at the mean arrival,
 so they serve flat timing of the top with the netlist and the parasitics, and
 not timing against the models.
 
-The base's views come from the layout that sign-off judged. Sign-off of
-revision B has not run, so its timing models and parasitics are those of the
-flow's own layout and extraction and are not yet signed off.
+The base's views come from the layout that sign-off judged. Revision B's
+come from its layout as ``make final-b`` rebuilds it, on which every sign-off
+check has passed in runs of a few checks each (run record ``record_b_1``); its
+whole sign-off run has not yet been made, so its views are not yet signed off.
+The timing models and parasitics of both are the flow's own extraction.
 
 Pins
 ----
@@ -210,5 +212,5 @@ and the clock report has not been run on revision B.
      - +7.5 ps
 
 The flow's extraction read the base's setup 14.5 ps worse than sign-off, which
-gave +41.4 ps at SS and +7.3 ps of hold at FF. Revision B's slacks are the
-flow's own until its sign-off has run.
+gave +41.4 ps at SS and +7.3 ps of hold at FF. For revision B sign-off gives
++27.2 ps at SS and +7.3 ps of hold at FF (run record ``record_b_1``).
