@@ -218,3 +218,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,499 (cells), 48.3%
      - `record_b_1.rst`
+   * - eco1_1
+     - 311f830 (layout rebuilt and run)
+     - the layout with the first change alone, logic and timing checks with the audits, both modes, SS, TT and FF
+     - +26.3
+     - 0
+     - +7.3 at FF, +17.9 at SS
+     - as rev_b_1 after ECO1
+     - not run
+     - not judged
+     - `eco1_1.rst`

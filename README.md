@@ -80,14 +80,15 @@ are unchanged, the arbiter loop keeps 13.6 ps of setup at SS after the first
 change and 10.0 ps in revision B by the flow's extraction, and the netlists of
 both steps are proved equal to their RTL. On a new machine at `49159b2`, every
 sign-off check passed on revision B's rebuilt layout in runs of a few checks
-each, and its figures are recorded (`runs/record_b_1.rst`). `make views`
+each, and its figures are recorded (`runs/record_b_1.rst`). The layout with the
+first change alone passed every logic and timing check, with the constraint
+audits, in both modes at SS, TT and FF (`runs/eco1_1.rst`, at `311f830`). `make views`
 builds the hand-off views of both revisions and checks that their pin order
 is the same (`doc/integration.rst`).
 
 Open: the whole sign-off run of each revision with `--release`, which the
 release 1.0 needs at one commit, with nothing in the pending list (empty since
-`cf7474f`); the logic and timing run of the layout with the first change
-alone (`signoff/saumur_xbar_eco1.toml`).
+`cf7474f`).
 
 ## Building
 
