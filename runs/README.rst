@@ -228,3 +228,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - not run
      - not judged
      - `eco1_1.rst`
+   * - signoff_6
+     - 57fb9c5 (layout rebuilt and run)
+     - whole sign-off with ``--release``, both modes, SS, TT and FF: SIGNOFF PASS
+     - +41.4
+     - 0
+     - +7.3 at FF, +18.6 at SS
+     - as route_5
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,413 (cells), 48.3%
+     - `signoff_6.rst`

@@ -9,29 +9,24 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 
 <img src="runs/route_5/layout.png" alt="routed layout of the base" width="300">
 
-The design is **not signed off**. The RTL is frozen, and the block ships as two
-revisions: the base `saumur_xbar`, and revision B `saumur_xbar_b`, which
-carries the two functional changes after netlist freeze, made by ECOs on the
-base's final layout. Every check of the sign-off command has passed on each
-revision, but neither has yet had the whole run with `--release` that signs it
-off:
-
-- the base's whole run `signoff_5` (routed layout `route_5`, flow of commit
-  `3fe3d4e`, run at `40ab26f`) passed 30 checks and failed only its record of
-  figures, which lacked the four that the constraint audits give. A recorded run
-  of those audits (`record_base_1`, at `49159b2`) has written them, and the
-  pending list is empty since `cf7474f`;
-- revision B, rebuilt at `49159b2`, passed every check in five runs of some
-  checks each, which also recorded its figures (`runs/record_b_1.rst`).
+The base `saumur_xbar` is **signed off**: its whole run with `--release`,
+`signoff_6`, made at commit `57fb9c5` on a layout rebuilt from committed files,
+ended in SIGNOFF PASS in both modes at SS, TT and FF, with an empty pending
+list (`runs/signoff_6.rst`). Revision B `saumur_xbar_b`, which carries the two
+functional changes after netlist freeze, made by ECOs on the base's final
+layout, is **not yet signed off**: it passed every check in five runs of some
+checks each, which also recorded its figures (`runs/record_b_1.rst`), but its
+whole run with `--release` is still to be made, so release 1.0 is not yet
+made. Commits after `57fb9c5` change no input of the base's build or sign-off.
 
 ## Targets and results
 
 The base's figures come from its routed layout (`route_5`) and the whole
-sign-off run `signoff_5`; revision B's from its layout rebuilt at `49159b2` and
+sign-off runs `signoff_5` and `signoff_6` (the release run, at `57fb9c5`, with the same figures); revision B's from its layout rebuilt at `49159b2` and
 the sign-off runs of `record_b_1`, except where a run is named. Slacks marked
 "flow" are the flow's own extraction; the others are sign-off's.
 
-| target | specification | base (`runs/signoff_5.rst`) | revision B (`runs/record_b_1.rst`) |
+| target | specification | base (`runs/signoff_6.rst`) | revision B (`runs/record_b_1.rst`) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS; +26.9 ps (flow, `route_5`) | met at every corner in both modes: +27.2 ps at SS; +9.5 ps (flow, `rev_b_1`) |
 | hold at FF and SS | >= 0 | +7.3 ps at FF, +18.6 ps at SS | +7.3 ps at FF, +18.1 ps at SS |
@@ -64,8 +59,9 @@ and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
 148,657 um2) for 48%, now a locked goal; the project's own checks (scan shift,
 four-state reset, design figures, clock report), each seen to fail on a planted
 fault in the sign-off's fault list; the whole sign-off run of the routed layout
-with the constraint audits and the clock check (`signoff_5`), and the recorded
-run of the audits that completes its figures (`record_base_1`); the hand-off
+with the constraint audits and the clock check (`signoff_5`), the recorded
+run of the audits that completes its figures (`record_base_1`), and the base's
+whole run with `--release`, which ended in SIGNOFF PASS (`signoff_6`, at `57fb9c5`); the hand-off
 views of both revisions; the account of the cells added after synthesis
 (`runs/cells_route_5.rst`).
 
@@ -86,8 +82,8 @@ audits, in both modes at SS, TT and FF (`runs/eco1_1.rst`, at `311f830`). `make 
 builds the hand-off views of both revisions and checks that their pin order
 is the same (`doc/integration.rst`).
 
-Open: the whole sign-off run of each revision with `--release`, which the
-release 1.0 needs at one commit, with nothing in the pending list (empty since
+Open: the whole sign-off run of revision B with `--release`, which release
+1.0 needs beside the base's, with nothing in the pending list (empty since
 `cf7474f`).
 
 ## Building
@@ -156,6 +152,12 @@ listed in [tools/README.rst](tools/README.rst).
 - Hold at FF has 7.3 ps to spare (signoff_5). The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
+- The base's release run `signoff_6` took 6 hours 8 minutes on a 15-core
+  machine with nothing beside it: 16 minutes to rebuild and check the layout,
+  and 5 hours 52 minutes in the sign-off command, whose two slow-corner
+  audits took about 3 hours 48 and 3 hours 37 minutes of it. `make signoff`,
+  which makes both revisions' runs one after the other, should take about
+  twice that; it has not been timed whole.
 - A whole sign-off run took 7 hours 3 minutes in `signoff_5`, on the machine of
   that session, shared with other work; the slow-corner constraint audits, which go
   port by port over the 6,455 ports, took 4 hours 48 minutes of it. On the
