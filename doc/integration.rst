@@ -68,7 +68,8 @@ constraints carry port budgets against an inner clock pin at the mean arrival,
 so they serve flat timing of the top with the netlist and the parasitics, and
 not timing against the models.
 
-The base's views come from the layout that sign-off judged. Revision B's
+The base's views come from the layout that its release run ``signoff_6``
+signed off (SIGNOFF PASS at commit 57fb9c5). Revision B's
 come from its layout as ``make final-b`` rebuilds it, on which every sign-off
 check has passed in runs of a few checks each (run record ``record_b_1``); its
 whole sign-off run has not yet been made, so its views are not yet signed off.
