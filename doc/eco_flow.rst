@@ -216,16 +216,16 @@ compares 49,791 bits at the scan outputs. With the scan enable of one flop tied
 low (``tests/cases/stuck_scan_enable.sh`` on a copy of the netlist) the same
 check fails on chain 7, with 3,112 mismatches.
 
-Open items
-----------
+Sign-off
+--------
 
-Every check of the sign-off command has passed on revision B's layout, in
+Every check of the sign-off command first passed on revision B's layout in
 runs of a few checks each on the layout rebuilt at 49159b2 (run record
 ``record_b_1``): among them ``frozen``, which compared the layouts and found
 no change to the clock tree beyond the listed flip-flops and none to the pins,
 pin order or outline, and the goal that bounds ``cells_moved`` (0 against at
-most 4,117). Sign-off gives +27.2 ps of setup at SS and +7.3 ps of hold at FF.
-Revision B has not yet had the whole run with ``--release`` that signs it off,
-so the hand-off views of revision B (``make views-b``, in
-``build/rev_b/views``) come from a layout that every check has passed but that
-is not yet signed off.
+most 4,117). Revision B's whole run with ``--release`` (``signoff_b_2``, at
+eb19213, on the layout rebuilt from committed files) then ended in SIGNOFF
+PASS, with +27.2 ps of setup at SS and +7.3 ps of hold at FF. The hand-off
+views of revision B (``make views-b``, in ``build/rev_b/views``) come from the
+layout that run signed off. No item of revision B's layout is open.

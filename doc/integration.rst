@@ -44,7 +44,9 @@ misses at the top.
    * - file
      - content
    * - ``saumur_xbar.gds``
-     - layout, merged with the standard cells and macros
+     - layout, merged with the standard cells; the kit has no layout of
+       ``fakeram7_64x256``, so its 24 instances stay empty cells, which the
+       top fills
    * - ``saumur_xbar.lef``
      - abstract with the signal pins, the supply pins and an obstruction over every layer
    * - ``saumur_xbar_SS.lib``, ``saumur_xbar_TT.lib``, ``saumur_xbar_FF.lib``
@@ -69,10 +71,10 @@ so they serve flat timing of the top with the netlist and the parasitics, and
 not timing against the models.
 
 The base's views come from the layout that its release run ``signoff_6``
-signed off (SIGNOFF PASS at commit 57fb9c5). Revision B's
-come from its layout as ``make final-b`` rebuilds it, on which every sign-off
-check has passed in runs of a few checks each (run record ``record_b_1``); its
-whole sign-off run has not yet been made, so its views are not yet signed off.
+signed off (SIGNOFF PASS at commit 57fb9c5). Revision B's come from its layout
+as ``make final-b`` rebuilds it, which its release run ``signoff_b_2`` signed
+off (SIGNOFF PASS at commit eb19213). Both runs made the views from the
+layouts they judged, and later commits change no input of either build.
 The timing models and parasitics of both are the flow's own extraction.
 
 Pins

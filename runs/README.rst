@@ -238,3 +238,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,413 (cells), 48.3%
      - `signoff_6.rst`
+   * - signoff_b_2
+     - eb19213 (layouts rebuilt and run)
+     - revision B: whole sign-off with ``--release``, both modes, SS, TT and FF: SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.3 at FF, +18.1 at SS
+     - as rev_b_1
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,499 (cells), 48.3%
+     - `signoff_b_2.rst`

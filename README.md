@@ -9,24 +9,62 @@ register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 
 <img src="runs/route_5/layout.png" alt="routed layout of the base" width="300">
 
-The base `saumur_xbar` is **signed off**: its whole run with `--release`,
-`signoff_6`, made at commit `57fb9c5` on a layout rebuilt from committed files,
-ended in SIGNOFF PASS in both modes at SS, TT and FF, with an empty pending
-list (`runs/signoff_6.rst`). Revision B `saumur_xbar_b`, which carries the two
-functional changes after netlist freeze, made by ECOs on the base's final
-layout, is **not yet signed off**: it passed every check in five runs of some
-checks each, which also recorded its figures (`runs/record_b_1.rst`), but its
-whole run with `--release` is still to be made, so release 1.0 is not yet
-made. Commits after `57fb9c5` change no input of the base's build or sign-off.
+Release 1.0 ships both revisions of the block, each **signed off**: the base
+`saumur_xbar`, and revision B `saumur_xbar_b`, which carries the two functional
+changes after netlist freeze, made by ECOs on the base's final layout. Each
+revision's whole sign-off run with `--release` ended in SIGNOFF PASS in both
+modes at SS, TT and FF, with an empty pending list.
+
+## Release 1.0
+
+| revision | release run | commit of the run | record |
+|---|---|---|---|
+| base `saumur_xbar` | `signoff_6`: SIGNOFF PASS, 31 checks passed | `57fb9c5` | `runs/signoff_6.rst` |
+| revision B `saumur_xbar_b` | `signoff_b_2`: SIGNOFF PASS, 31 checks passed | `eb19213` | `runs/signoff_b_2.rst` |
+
+Release 1.0 is the commit that adds this section. The commits after
+`57fb9c5`, the base's release run, change only this README, run records in
+`runs/` (not `runs/signoff.csv`) and the integration and ECO notes in `doc/`,
+none of them an input of either revision's build or sign-off, so both release
+runs judged the layouts that the release commit rebuilds. Each run began on an
+empty build folder and rebuilt its layout from committed files first.
+
+What ships, for each revision, from `make views` (the base in `build/views`,
+revision B in `build/rev_b/views`):
+
+- the GDS, merged with the standard cells' layouts (the kit has no layout of
+  `fakeram7_64x256`, so its 24 instances stay empty cells for the top to fill),
+  and the LEF abstract;
+- Liberty timing models at SS, TT and FF, each written by a timer run of its own;
+- the gate-level netlist, without and with supply connections, and the SPEF;
+- the SDC of each mode (`func`, `shift`) and the timing models' SDCs;
+- the pin order, which is the same for both revisions (`make check-pin-order`),
+  also kept in `doc/saumur_xbar_pins.csv`.
+
+`doc/integration.rst` describes the views, the supplies, clocks and port timing,
+and what revision B changes at the ports and registers (register 0x01 and the
+arbitration order); `doc/interface.rst` gives both revisions' registers.
+
+`make signoff` rebuilds both layouts from a clean checkout and runs both whole
+sign-offs one after the other (`make signoff SIGNOFF_ARGS=--release` for
+release runs). On a 15-core, 47 GB machine with nothing beside it, the base's
+part took 6 hours 8 minutes (`signoff_6`) and revision B's 6 hours 33 minutes
+(`signoff_b_2`, which began on an empty build folder and so rebuilt the base's
+layout too, about 13 minutes of it). `make signoff` therefore takes about
+12 hours 30 minutes there; it has not been timed as one command, and it does
+not fit one eight-hour session, so the two release runs were made in two.
+Two whole runs cannot share that machine: the sign-off process holds 14 to
+18 GB and each constraint audit 4.4 GB.
 
 ## Targets and results
 
-The base's figures come from its routed layout (`route_5`) and the whole
-sign-off runs `signoff_5` and `signoff_6` (the release run, at `57fb9c5`, with the same figures); revision B's from its layout rebuilt at `49159b2` and
-the sign-off runs of `record_b_1`, except where a run is named. Slacks marked
-"flow" are the flow's own extraction; the others are sign-off's.
+The base's figures come from its release run `signoff_6` at `57fb9c5` and its
+routed layout (`route_5`), revision B's from its release run `signoff_b_2` at
+`eb19213` and its layout (`rev_b_1`, rebuilt to the same figures), except
+where a run is named. Slacks marked "flow" are the flow's own extraction; the
+others are sign-off's.
 
-| target | specification | base (`runs/signoff_6.rst`) | revision B (`runs/record_b_1.rst`) |
+| target | specification | base (`signoff_6`, `57fb9c5`) | revision B (`signoff_b_2`, `eb19213`) |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS; +26.9 ps (flow, `route_5`) | met at every corner in both modes: +27.2 ps at SS; +9.5 ps (flow, `rev_b_1`) |
 | hold at FF and SS | >= 0 | +7.3 ps at FF, +18.6 ps at SS | +7.3 ps at FF, +18.1 ps at SS |
@@ -74,17 +112,16 @@ made on the final base layout (`runs/rev_b_1.rst`, `doc/eco_flow.rst`): no cell
 of the base moved or was resized, the clock tree, pins, outline and power grid
 are unchanged, the arbiter loop keeps 13.6 ps of setup at SS after the first
 change and 10.0 ps in revision B by the flow's extraction, and the netlists of
-both steps are proved equal to their RTL. On a new machine at `49159b2`, every
-sign-off check passed on revision B's rebuilt layout in runs of a few checks
-each, and its figures are recorded (`runs/record_b_1.rst`). The layout with the
-first change alone passed every logic and timing check, with the constraint
-audits, in both modes at SS, TT and FF (`runs/eco1_1.rst`, at `311f830`). `make views`
+both steps are proved equal to their RTL. The layout with the first change
+alone passed every logic and timing check, with the constraint audits, in both
+modes at SS, TT and FF (`runs/eco1_1.rst`, at `311f830`). Revision B's whole
+run with `--release` ended in SIGNOFF PASS (`signoff_b_2`, at `eb19213`), its
+figures within the bounds of those recorded in `runs/record_b_1.rst`. `make views`
 builds the hand-off views of both revisions and checks that their pin order
 is the same (`doc/integration.rst`).
 
-Open: the whole sign-off run of revision B with `--release`, which release
-1.0 needs beside the base's, with nothing in the pending list (empty since
-`cf7474f`).
+Open: nothing that release 1.0 needs; the pending lists are empty (since
+`cf7474f`). The weaknesses below stay listed.
 
 ## Building
 
@@ -152,12 +189,12 @@ listed in [tools/README.rst](tools/README.rst).
 - Hold at FF has 7.3 ps to spare (signoff_5). The flow's route stage times both corners in
   one session and reads input-port hold up to 11 ps better than sign-off, so
   the timing ECO stage times FF alone before fill.
-- The base's release run `signoff_6` took 6 hours 8 minutes on a 15-core
-  machine with nothing beside it: 16 minutes to rebuild and check the layout,
-  and 5 hours 52 minutes in the sign-off command, whose two slow-corner
-  audits took about 3 hours 48 and 3 hours 37 minutes of it. `make signoff`,
-  which makes both revisions' runs one after the other, should take about
-  twice that; it has not been timed whole.
+- A whole sign-off run is long: the release runs took 6 hours 8 minutes
+  (base, `signoff_6`) and 6 hours 33 minutes (revision B, `signoff_b_2`) on a
+  15-core machine with nothing beside them, of which the two slow-corner
+  constraint audits, which go port by port over the 6,455 ports, took 3 hours
+  37 minutes to 4 hours 3 minutes. `make signoff`, which makes both, takes
+  about 12 hours 30 minutes by those figures and has not been timed whole.
 - A whole sign-off run took 7 hours 3 minutes in `signoff_5`, on the machine of
   that session, shared with other work; the slow-corner constraint audits, which go
   port by port over the 6,455 ports, took 4 hours 48 minutes of it. On the
