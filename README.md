@@ -51,8 +51,9 @@ release runs). On a 15-core, 47 GB machine with nothing beside it, the base's
 part took 6 hours 8 minutes (`signoff_6`) and revision B's 6 hours 33 minutes
 (`signoff_b_2`, which began on an empty build folder and so rebuilt the base's
 layout too, about 13 minutes of it). `make signoff` therefore takes about
-12 hours 30 minutes there; it has not been timed as one command, and it does
-not fit one eight-hour session, so the two release runs were made in two.
+12 hours 30 minutes there. It has not been timed as one command: the two
+release runs were made separately, each with `make signoff-base` or
+`make signoff-b` and `SIGNOFF_ARGS=--release`.
 Two whole runs cannot share that machine: the sign-off process holds 14 to
 18 GB and each constraint audit 4.4 GB.
 
