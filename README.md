@@ -203,5 +203,6 @@ listed in [tools/README.rst](tools/README.rst).
   rebuilding both layouts from committed files 15 minutes; a whole run there has
   not been timed. At 3 sign-off threads or fewer the two audits run one after
   the other (`make signoff` uses 12).
-- CI took 11 minutes on a clean clone of 311f830 (21.6 minutes on a clean
-  clone of e2020ce, on an earlier machine).
+- CI took 20 minutes on a clean clone of dbe4828 with an empty HOME, on the
+  15-core machine of the release runs (11 minutes on a clean clone of 311f830,
+  21.6 minutes on one of e2020ce, on earlier machines).
