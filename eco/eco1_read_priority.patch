@@ -11,10 +11,10 @@ index ee459b3..ac34eac 100644
  rtl/xbar_req_queue.sv
  rtl/xbar_rsp_ingress.sv
 diff --git a/rtl/saumur_xbar.sv b/rtl/saumur_xbar.sv
-index 473432a..7fba922 100644
+index 7090452..d74ec49 100644
 --- a/rtl/saumur_xbar.sv
 +++ b/rtl/saumur_xbar.sv
-@@ -161,6 +161,7 @@ module saumur_xbar (
+@@ -163,6 +163,7 @@ module saumur_xbar (
    logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] channel_offer;
    logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] channel_offer_write;
    logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] channel_grant;
@@ -22,7 +22,7 @@ index 473432a..7fba922 100644
    logic [NUM_CHANNELS-1:0][NUM_PORTS-1:0] select;
    logic [NUM_CHANNELS-1:0] mux_valid;
    logic [NUM_CHANNELS-1:0][BEAT_BITS-1:0] mux_data;
-@@ -403,6 +404,7 @@ module saumur_xbar (
+@@ -405,6 +406,7 @@ module saumur_xbar (
      .reset       (core_reset),
      .offer       (channel_offer[0]),
      .offer_write (channel_offer_write[0]),
@@ -30,7 +30,7 @@ index 473432a..7fba922 100644
      .grant       (channel_grant[0]),
      .select      (select[0]),
      .beat_sent   (beat_sent[0]),
-@@ -416,6 +418,7 @@ module saumur_xbar (
+@@ -418,6 +420,7 @@ module saumur_xbar (
      .reset       (core_reset),
      .offer       (channel_offer[1]),
      .offer_write (channel_offer_write[1]),
@@ -38,7 +38,7 @@ index 473432a..7fba922 100644
      .grant       (channel_grant[1]),
      .select      (select[1]),
      .beat_sent   (beat_sent[1]),
-@@ -429,6 +432,7 @@ module saumur_xbar (
+@@ -431,6 +434,7 @@ module saumur_xbar (
      .reset       (core_reset),
      .offer       (channel_offer[2]),
      .offer_write (channel_offer_write[2]),
@@ -46,7 +46,7 @@ index 473432a..7fba922 100644
      .grant       (channel_grant[2]),
      .select      (select[2]),
      .beat_sent   (beat_sent[2]),
-@@ -442,12 +446,23 @@ module saumur_xbar (
+@@ -444,12 +448,23 @@ module saumur_xbar (
      .reset       (core_reset),
      .offer       (channel_offer[3]),
      .offer_write (channel_offer_write[3]),
@@ -124,7 +124,7 @@ index 0000000..9d9165d
 +
 +endmodule
 diff --git a/rtl/xbar_req_arbiter.sv b/rtl/xbar_req_arbiter.sv
-index b9c7c5a..07ec7b2 100644
+index b9c7c5a..125b3c5 100644
 --- a/rtl/xbar_req_arbiter.sv
 +++ b/rtl/xbar_req_arbiter.sv
 @@ -5,6 +5,7 @@ module xbar_req_arbiter #(

@@ -1,8 +1,8 @@
 diff --git a/rtl/saumur_xbar.sv b/rtl/saumur_xbar.sv
-index 7fba922..1ac89d9 100644
+index d74ec49..1d6af85 100644
 --- a/rtl/saumur_xbar.sv
 +++ b/rtl/saumur_xbar.sv
-@@ -189,6 +189,8 @@ module saumur_xbar (
+@@ -191,6 +191,8 @@ module saumur_xbar (
    logic [NUM_PORTS-1:0][6:0] slot_limit;
    logic [NUM_PORTS-1:0][6:0] outstanding;
    logic [NUM_PORTS-1:0][15:0] dropped;
@@ -11,7 +11,7 @@ index 7fba922..1ac89d9 100644
    logic [NUM_PORTS-1:0][15:0] stray;
    logic [NUM_CHANNELS-1:0][7:0] occupancy;
    logic [NUM_CHANNELS-1:0][7:0] credits;
-@@ -786,7 +788,9 @@ module saumur_xbar (
+@@ -788,7 +790,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu0_rsp_data),
      .cu_rsp_side   (cu0_rsp_side),
      .cu_rsp_ready  (cu0_rsp_ready),
@@ -22,7 +22,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -805,7 +809,9 @@ module saumur_xbar (
+@@ -807,7 +811,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu1_rsp_data),
      .cu_rsp_side   (cu1_rsp_side),
      .cu_rsp_ready  (cu1_rsp_ready),
@@ -33,7 +33,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -824,7 +830,9 @@ module saumur_xbar (
+@@ -826,7 +832,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu2_rsp_data),
      .cu_rsp_side   (cu2_rsp_side),
      .cu_rsp_ready  (cu2_rsp_ready),
@@ -44,7 +44,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -843,7 +851,9 @@ module saumur_xbar (
+@@ -845,7 +853,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu3_rsp_data),
      .cu_rsp_side   (cu3_rsp_side),
      .cu_rsp_ready  (cu3_rsp_ready),
@@ -55,7 +55,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -862,7 +872,9 @@ module saumur_xbar (
+@@ -864,7 +874,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu4_rsp_data),
      .cu_rsp_side   (cu4_rsp_side),
      .cu_rsp_ready  (cu4_rsp_ready),
@@ -66,7 +66,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -881,7 +893,9 @@ module saumur_xbar (
+@@ -883,7 +895,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu5_rsp_data),
      .cu_rsp_side   (cu5_rsp_side),
      .cu_rsp_ready  (cu5_rsp_ready),
@@ -77,7 +77,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -900,7 +914,9 @@ module saumur_xbar (
+@@ -902,7 +916,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu6_rsp_data),
      .cu_rsp_side   (cu6_rsp_side),
      .cu_rsp_ready  (cu6_rsp_ready),
@@ -88,7 +88,7 @@ index 7fba922..1ac89d9 100644
    );
  
    xbar_rob #(
-@@ -919,7 +935,9 @@ module saumur_xbar (
+@@ -921,7 +937,9 @@ module saumur_xbar (
      .cu_rsp_data   (cu7_rsp_data),
      .cu_rsp_side   (cu7_rsp_side),
      .cu_rsp_ready  (cu7_rsp_ready),
@@ -99,7 +99,7 @@ index 7fba922..1ac89d9 100644
    );
  
    // register port
-@@ -940,6 +958,8 @@ module saumur_xbar (
+@@ -942,6 +960,8 @@ module saumur_xbar (
      .slot_limit     (slot_limit),
      .outstanding    (outstanding),
      .dropped        (dropped),

@@ -140,9 +140,11 @@ module saumur_xbar (
     .reset (cfg_reset)
   );
 
+  // The clk half of the register port leaves reset only after the cfg_clk half has, so that it
+  // never sees a request that a cfg_clk edge has not yet cleared.
   xbar_reset_sync u_cfg_reset_core_sync (
     .clk   (clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_n && !cfg_reset),
     .reset (cfg_reset_core)
   );
 

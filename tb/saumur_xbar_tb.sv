@@ -560,9 +560,10 @@ module saumur_xbar_tb;
     cfg_wdata <= data;
   endtask
 
-  task automatic register_finish(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] read_data, output bit completed);
+  // acknowledge taken, rest of the bus kept
+  task automatic register_take_ack(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] read_data, output bit acked);
     int waited;
-    completed = 0;
+    acked = 0;
     read_data = '0;
     waited = 0;
     do begin
@@ -586,6 +587,17 @@ module saumur_xbar_tb;
       model.write_register(address, data);
     end
     cfg_req <= 1'b0;
+    acked = 1;
+  endtask
+
+  task automatic register_finish(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] read_data, output bit completed);
+    int waited;
+    bit acked;
+    completed = 0;
+    register_take_ack(write, address, data, read_data, acked);
+    if (!acked) begin
+      return;
+    end
     waited = 0;
     do begin
       @(negedge cfg_clk);
@@ -597,9 +609,8 @@ module saumur_xbar_tb;
     completed = 1;
   endtask
 
-  task automatic write_register(bit [7:0] address, bit [31:0] data);
-    bit [31:0] ignored;
-    bit completed;
+  // model side of a write
+  function automatic void expect_write(bit [7:0] address, bit [31:0] data);
     if (address == REG_PORT_ENABLE) begin
       model.enable_pending = 1;
     end
@@ -607,6 +618,12 @@ module saumur_xbar_tb;
     if (address[7:3] == REG_SLOT_LIMIT[7:3] && data >= 1 && data <= 64 && data > model.slot_limit[address[2:0]]) begin
       model.write_register(address, data);
     end
+  endfunction
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit completed;
+    expect_write(address, data);
     register_request(1'b1, address, data, 1'b1);
     register_finish(1'b1, address, data, ignored, completed);
   endtask
@@ -868,6 +885,101 @@ module saumur_xbar_tb;
     check_idle_registers(1);
   endtask
 
+  // write up to its acknowledge
+  task automatic write_until_ack(bit [7:0] address, bit [31:0] data, output bit acked);
+    bit [31:0] ignored;
+    expect_write(address, data);
+    register_request(1'b1, address, data, 1'b1);
+    register_take_ack(1'b1, address, data, ignored, acked);
+  endtask
+
+  // cfg_rst_n pulse between cfg_clk edges
+  task automatic pulse_cfg_reset(real offset, real width);
+    @(posedge cfg_clk);
+    #(offset);
+    cfg_rst_n = 1'b0;
+    #(width);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // register after a reset, restored on a mismatch
+  task automatic expect_control(string when, bit [7:0] address);
+    bit [31:0] data;
+    read_register(address, data);
+    if (data !== idle_value(address)) begin
+      model.error($sformatf("%s: register %h reads %h, expected %h", when, address, data, idle_value(address)));
+      write_register(address, idle_value(address));
+    end
+  endtask
+
+  // Once cfg_ack is taken the bus moves to a write of zero to PORT_ENABLE, and the pulse that follows
+  // holds no cfg_clk edge, so the request is still forwarded when the clk half leaves reset. Nothing of
+  // the moved bus may take effect.
+  task automatic cfg_reset_after_ack(real offset, real width);
+    bit acked;
+    write_until_ack(REG_SLOT_LIMIT + 1, 33, acked);
+    if (!acked) begin
+      return;
+    end
+    cfg_write <= 1'b1;
+    cfg_addr <= REG_PORT_ENABLE;
+    cfg_wdata <= '0;
+    pulse_cfg_reset(offset, width);
+    repeat (3) @(negedge cfg_clk);
+    expect_control($sformatf("cfg_rst_n %0.1f ns after the bus moved past an acknowledge", offset), REG_PORT_ENABLE);
+    expect_control("cfg_rst_n after an acknowledged write", REG_SLOT_LIMIT + 1);
+  endtask
+
+  // Both resets follow an acknowledge, cfg_rst_n first (variant 0) or inside rst_n (variant 1), or come
+  // a cycle earlier while cfg_ack is high and not yet taken (variant 2). The registers must keep their
+  // reset values, since the acknowledged write is not performed again.
+  task automatic resets_after_ack(bit [7:0] address, bit [31:0] data, int variant);
+    bit acked;
+    int waited;
+    if (variant == 2) begin
+      expect_write(address, data);
+      register_request(1'b1, address, data, 1'b1);
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        #0.1;
+        waited++;
+      end while (cfg_ack !== 1'b1 && waited < 300);
+      if (cfg_ack !== 1'b1) begin
+        model.error($sformatf("no cfg_ack for address %h", address));
+        cfg_req = 1'b0;
+        return;
+      end
+      #0.7;
+      cfg_rst_n = 1'b0;
+      cfg_req = 1'b0;
+      #0.8;
+      rst_n = 1'b0;
+    end else begin
+      write_until_ack(address, data, acked);
+      if (!acked) begin
+        return;
+      end
+      @(posedge cfg_clk);
+      #0.8;
+      if (variant == 0) begin
+        cfg_rst_n = 1'b0;
+        #0.8;
+        rst_n = 1'b0;
+      end else begin
+        rst_n = 1'b0;
+        #0.8;
+        cfg_rst_n = 1'b0;
+      end
+    end
+    #2.5;
+    cfg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    repeat (3) @(negedge cfg_clk);
+    expect_control($sformatf("both resets after the acknowledge of a write of %h to %h (variant %0d)", data, address, variant),
+                   address);
+  endtask
+
   // cfg_rst_n alone in mid-access, with the core busy
   task automatic test_cfg_reset();
     bit [31:0] data;
@@ -923,6 +1035,17 @@ module saumur_xbar_tb;
       model.write_register(REG_SLOT_LIMIT + 5, data);
       cycles(50);
     end
+
+    // register port reset after an acknowledge
+    cfg_reset_after_ack(0.5, 1.0);
+    cfg_reset_after_ack(1.3, 3.0);
+
+    // both resets after an acknowledge
+    resets_after_ack(REG_SLOT_LIMIT + 5, 56, 0);
+    resets_after_ack(REG_SLOT_LIMIT + 5, 56, 1);
+    resets_after_ack(REG_SLOT_LIMIT + 5, 56, 2);
+    resets_after_ack(REG_PORT_ENABLE, 8'hF7, 0);
+    cycles(50);
 
     drain(4000);
     check_idle_registers(0);
@@ -1569,6 +1692,8 @@ module saumur_xbar_tb;
   task automatic test_unexpected_flag();
     read_record second;
     int waited;
+    bit acked;
+    bit [31:0] data;
     l2_timing(4, 20, 0, 0);
     start();
 
@@ -1637,6 +1762,22 @@ module saumur_xbar_tb;
     write_register(REG_UNEXPECTED, 32'h08);
     expect_idle_register(REG_UNEXPECTED);
     $display("dropped beats %0d at port 6 and %0d at port 3, flags %02h", model.dropped[6], model.dropped[3], model.unexpected);
+
+    // drop after an acknowledged clear, then cfg_rst_n
+    l2[0].push_injected(6, 42, 0, 0, random.beat());
+    wait_injected();
+    write_until_ack(REG_UNEXPECTED, 32'h40, acked);
+    if (acked) begin
+      l2[1].push_injected(6, 43, 1, 1, random.beat());
+      pulse_cfg_reset(0.8, 2.0);
+      wait_injected();
+      read_register(REG_UNEXPECTED, data);
+      if (data !== idle_value(REG_UNEXPECTED)) begin
+        model.error($sformatf("drop after an acknowledged clear, then cfg_rst_n: register %h reads %h, expected %h",
+                              REG_UNEXPECTED, data, idle_value(REG_UNEXPECTED)));
+      end
+      expect_idle_register(REG_DROPPED + 6);
+    end
 
     // a flag left set is cleared by the core reset
     drain(3000);
