@@ -21,6 +21,9 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # fakeram7_64x256 has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# and its setup and hold times grow by 10%, since the hold check is early and the setup check late
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -72,6 +75,17 @@ set reset_ports [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # no removal check, since release is synchronized
 set_false_path -hold -from $reset_ports
+
+# register port reset into clk
+# The clk reset synchronizer of the register port is cleared by cfg_rst_n and by the cfg_clk reset
+# synchronizer's output, so it releases only after the cfg_clk half has. That output reaches only its
+# clear pins, and the synchronizer's two stages release it again in clk.
+set cfg_reset_release [get_cells u_cfg_reset_sync.stage2_n*]
+set cfg_core_reset_chain [get_cells u_cfg_reset_core_sync.stage*]
+# bound of one clk period on this crossing
+set_max_delay 1000 -ignore_clock_latency -from $cfg_reset_release -to $cfg_core_reset_chain
+# no removal check, since release is synchronized in clk
+set_false_path -hold -from $cfg_reset_release -to $cfg_core_reset_chain
 
 # register port request into clk
 # forward is a level taken by a two-stage synchronizer. The bound keeps its delay within one clk period.

@@ -18,6 +18,9 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # fakeram7_64x256 has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# and its setup and hold times grow by 10%, since the hold check is early and the setup check late
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -49,6 +52,16 @@ set reset_ports [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # no removal check, since release is synchronized
 set_false_path -hold -from $reset_ports
+
+# register port reset into clk
+# The synchronizers stay out of the chains, so the cfg_clk reset synchronizer's output still reaches the
+# clear pins of the register port's clk reset synchronizer in this mode.
+set cfg_reset_release [get_cells u_cfg_reset_sync.stage2_n*]
+set cfg_core_reset_chain [get_cells u_cfg_reset_core_sync.stage*]
+# bound of 1000 ps on this crossing
+set_max_delay 1000 -ignore_clock_latency -from $cfg_reset_release -to $cfg_core_reset_chain
+# no removal check, since release is synchronized in clk
+set_false_path -hold -from $cfg_reset_release -to $cfg_core_reset_chain
 
 # register port request into clk
 # The synchronizers stay out of the chains, so forward still reaches the first stage in this mode.

@@ -49,6 +49,11 @@ modes = ["shift"]
 reason = "the reset synchronizers stay out of the scan chains and have no bypass, so shift reaches them as in functional mode"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.stage2_n"]
+reason = "the register port's reset in cfg_clk, which holds the register port's clk reset synchronizer in reset until the cfg_clk half has left reset, and reaches only that synchronizer's clear pins"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.forward"]
 reason = "register port request, a level held until its acknowledge returns"
