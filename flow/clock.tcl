@@ -192,12 +192,35 @@ while {[mean_of $leads] < $macro_lead - 5.0} {
   estimate_parasitics -placement
   set leads [macro_leads]
 }
+
+# A pad stays only if it brings the lead nearer its target. One pad can cost most of the lead, and
+# macros clocked with the registers need a hold buffer on nearly every input.
 set padding 0
 while {[mean_of $leads] > $macro_lead + 5.0} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net macro_clk_root -buffer_name macro_clk_pad -net_name macro_clk_pad
-  incr padding
+  set excess [expr {[mean_of $leads] - $macro_lead}]
+  set pad_name macro_clk_pad_$padding
+  set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net macro_clk_root -buffer_name $pad_name -net_name $pad_name]]
   estimate_parasitics -placement
   set leads [macro_leads]
+  set offset [expr {abs([mean_of $leads] - $macro_lead)}]
+  if {$offset < $excess} {
+    incr padding
+    continue
+  }
+
+  # pad removal
+  set pad_input [[$pad findITerm A] getNet]
+  set pad_output [[$pad findITerm Y] getNet]
+  odb::dbInst_destroy $pad
+  foreach iterm [$pad_input getITerms] {
+    $iterm disconnect
+    $iterm connect $pad_output
+  }
+  odb::dbNet_destroy $pad_input
+  estimate_parasitics -placement
+  set leads [macro_leads]
+  puts [format "clock: pad %d taken out, since it left the macros %.1f ps off their lead" $padding $offset]
+  break
 }
 detailed_placement
 estimate_parasitics -placement

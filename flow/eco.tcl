@@ -49,16 +49,36 @@ if {$worst >= $hold_margin} {
   exit
 }
 
+# endpoints under the margin
+# Only their nets are left open to the repair. Given the whole design, it raises every endpoint to the
+# level of the worst one that it mends, and on the layout of ECO1 that cost 6,096 buffers for two scan
+# inputs under the margin.
+with_output_to_variable text {report_checks -path_delay min -group_path_count 10000 -format end}
+set open_nets {}
+foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $text] {
+  if {$slack < $hold_margin} {
+    set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {$endpoint eq ""} {
+      error "endpoint $pin not found"
+    }
+    lappend open_nets [get_nets -of_objects $endpoint]
+  }
+}
+puts "eco: [llength $open_nets] endpoints under the margin"
+
 # repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+set_dont_touch [get_nets *]
+unset_dont_touch $open_nets
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
+unset_dont_touch [get_nets *]
 detailed_placement
 check_placement
 

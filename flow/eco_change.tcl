@@ -299,10 +299,12 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $new_flops] new scan flops"
 
 # each new flop on a leaf of its own clock source
-# Of the leaves with room within 10 um of the nearest, the new flop takes the latest, because new logic
-# ends deep cones. The leaf's arrival is read at one of its flops. A leaf takes at most four new flops.
-# Piled on two leaves, the new flops of ECO1 made them about 5 ps later, hold on one of their old flops
-# fell under the margin of the hold stage at FF, and its repair then padded 7,220 endpoints.
+# Of the leaves with room within 10 um of the nearest, the new flop takes the one whose arrival best
+# balances the setup slack of the paths into it and out of it, both read with the flop on its nearest
+# leaf. The loss counts of ECO1 end deep cones and also feed the arbiter loop, whose registers are
+# clocked early, so neither the latest nor the nearest leaf suits them. A leaf takes at most four new
+# flops. Piled on two leaves, the new flops of ECO1 made them about 5 ps later, hold on one of their old
+# flops fell under the margin of the hold stage at FF, and its repair then padded 7,220 endpoints.
 proc leaf_arrival {leaf} {
   set pin [get_pins [lindex $leaf 4]]
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -311,11 +313,10 @@ proc leaf_arrival {leaf} {
   }
   return $late
 }
-set leaf_loads {}
-set leaf_reach [expr {10 * $dbu}]
-foreach flop $new_flops {
-  set clock_pin [$flop findITerm CLK]
-  set source [clock_source [$clock_pin getNet]]
+
+proc leaf_candidates {flop leaf_loads} {
+  global leaves leaf_limit dbu
+  set source [clock_source [[$flop findITerm CLK] getNet]]
   set candidates {}
   dict for {name leaf} $leaves {
     lassign $leaf net location flops leaf_source
@@ -328,24 +329,62 @@ foreach flop $new_flops {
     error "no clock leaf with room for [$flop getName]"
   }
   set candidates [lsort -real -index 0 $candidates]
-  set nearest [lindex $candidates 0 0]
-  set best ""
+  set reach [expr {[lindex $candidates 0 0] + 10 * $dbu}]
+  set within {}
   foreach candidate $candidates {
-    lassign $candidate gap name
-    if {$gap > $nearest + $leaf_reach} {
+    if {[lindex $candidate 0] > $reach} {
       break
     }
-    set arrival [leaf_arrival [dict get $leaves $name]]
-    if {$best eq "" || $arrival > $best_arrival} {
-      set best $name
+    lappend within $candidate
+  }
+  return $within
+}
+
+proc move_clock_pin {flop leaf_name} {
+  global leaves
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex [dict get $leaves $leaf_name] 0]
+}
+
+# first pass, nearest leaves
+set leaf_loads {}
+set nearest_leaf {}
+foreach flop $new_flops {
+  set name [lindex [leaf_candidates $flop $leaf_loads] 0 1]
+  move_clock_pin $flop $name
+  dict incr leaf_loads $name
+  dict set nearest_leaf [$flop getName] $name
+}
+estimate_parasitics -global_routing
+
+# slack on both sides of each new flop
+set shifts {}
+foreach flop $new_flops {
+  set name [$flop getName]
+  set slack_in [worst_slack -to [get_pins $name/D]]
+  set slack_out [worst_slack -from [get_pins $name/CLK]]
+  dict set shifts $name [expr {($slack_out - $slack_in) / 2.0}]
+}
+
+# second pass, balanced leaves
+set leaf_loads {}
+foreach flop $new_flops {
+  set name [$flop getName]
+  set target [expr {[leaf_arrival [dict get $leaves [dict get $nearest_leaf $name]]] + [dict get $shifts $name]}]
+  set best ""
+  foreach candidate [leaf_candidates $flop $leaf_loads] {
+    lassign $candidate gap leaf_name
+    set arrival [leaf_arrival [dict get $leaves $leaf_name]]
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $leaf_name
       set best_gap $gap
       set best_arrival $arrival
     }
   }
-  $clock_pin disconnect
-  $clock_pin connect [lindex [dict get $leaves $best] 0]
+  move_clock_pin $flop $best
   dict incr leaf_loads $best
-  puts [format "eco: %s on %s, %.1f um away, %.1f ps" [$flop getName] $best [expr {$best_gap / double($dbu)}] $best_arrival]
+  puts [format "eco: %s on %s, %.1f um away, %.1f ps for %.1f ps" $name $best [expr {$best_gap / double($dbu)}] $best_arrival $target]
 }
 
 # scan

@@ -46,8 +46,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # first global placement
-# A target of 0.52 keeps bins beside the arbiters, slot tables and registers under 65% once repair has added its buffers.
-set density 0.52
+# A target of 0.50 keeps bins beside the arbiters, slot tables and registers under 65% once repair has added its buffers.
+set density 0.50
 global_placement -timing_driven -density $density
 puts "place: first global placement after [expr {[clock seconds] - $start}] s"
 
