@@ -41,13 +41,16 @@ Clocks and resets
 Each reset is released inside the block through a two-stage synchronizer of its
 own domain, so the logic leaves reset on the second rising edge of its clock
 after the pin rises. ``cuN_req_ready`` and ``l2cM_rsp_ready`` then rise on the
-next edge, so a beat offered from the release of ``rst_n`` is accepted within
-three ``clk`` edges of it.
+next edge, so a beat offered from the release of ``rst_n`` is accepted on the
+fourth ``clk`` edge after it.
 
 Handshake outputs fall as soon as their domain's reset asserts, without waiting
 for a clock edge: ``cuN_req_ready``, ``cuN_rsp_valid``, ``l2cM_req_valid`` and
 ``l2cM_rsp_ready`` with ``rst_n``, and ``cfg_ack`` with ``cfg_rst_n``. No port
 accepts or presents a transfer while the logic behind it is in reset.
+
+``cfg_clk`` may be stopped, or not yet started after ``cfg_rst_n``, while no
+register access is under way. The core keeps running on its register values.
 
 CU request port
 ---------------
@@ -115,12 +118,12 @@ Order. The packets of one CU port leave it in the order in which they were
 accepted. Each port offers only its oldest packet, so a packet waiting for a
 busy channel also holds back the port's packets for other channels.
 
-Reorder slots. Each read takes the next of the port's 64 reorder slots, in
-request order (0, 1, ... 63, 0, ...), when it is granted a channel. A read is
-granted only while the port's outstanding reads are fewer than ``SLOT_LIMIT_N``.
-A read stays outstanding until its second response beat is moved to the port's
-output buffer (three beats), so the reads sent to L2 and not yet fully presented
-to the CU number at most ``SLOT_LIMIT_N`` plus two.
+Reorder slots. Each read takes the next of the port's 64 reorder slots when it
+is granted a channel, in request order from slot 0 after a core reset (0, 1,
+... 63, 0, ...). A read is granted only while the port's outstanding reads are
+fewer than ``SLOT_LIMIT_N``. A read stays outstanding until its second response
+beat is moved to the port's output buffer (three beats), so the reads sent to L2
+and not yet fully presented to the CU number at most ``SLOT_LIMIT_N`` plus two.
 
 L2 request port
 ---------------
@@ -263,7 +266,9 @@ CU response port
 A beat is taken on each rising edge at which ``cuN_rsp_valid`` and
 ``cuN_rsp_ready`` are both high, and the next beat, if any, is presented after
 that same edge, so a port can deliver one beat per cycle. While valid is high the
-data and side bits do not change until the beat is taken.
+data and side bits do not change until the beat is taken. A CU must not wait for
+``cuN_req_ready`` before raising ``cuN_rsp_ready``, because a port whose responses
+are not taken stops being granted reads and then stops accepting beats.
 
 Each read is answered with exactly two beats, beat 0 then beat 1, and reads are
 answered in the order in which the port issued them, whatever the order in which
@@ -313,7 +318,10 @@ with ``cfg_rdata`` valid for a read (zero for a write). The requester lowers
 once ``cfg_ack`` is low. An access takes about ten ``cfg_clk`` cycles.
 
 The registers are in the ``clk`` domain. A write takes effect in the core on a
-single ``clk`` edge before ``cfg_ack`` rises. Every address is acknowledged.
+single ``clk`` edge before ``cfg_ack`` rises. A read returns ``PORT_ENABLE`` and
+``UNEXPECTED`` as they stand after the edge on which a write in its place would
+take effect, and every other register as it stood before that edge. Every address
+is acknowledged.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -394,13 +402,16 @@ CU and L2 handshake output is low, the registers return to their reset values an
 no register access is acknowledged. A register access under way when ``rst_n``
 asserts, and not yet acknowledged, is held in the ``cfg_clk`` domain and performed
 again after the core reset ends, so that a write is never acknowledged and then
-lost. An access already acknowledged is not repeated.
+lost. An access whose ``cfg_ack`` has risen is not repeated, even if the requester
+has not yet sampled it.
 
 Register port reset (``cfg_rst_n``) alone. ``cfg_ack`` falls at once and the
-access under way is abandoned; a write may or may not have taken effect. The core
-and its traffic are not disturbed. After the reset, the block forwards no new
-request until the acknowledge of the abandoned access has cleared, which takes a
-few ``cfg_clk`` cycles, and then serves requests normally.
+access under way is abandoned. An abandoned write may or may not take effect,
+and if it does, it does so before ``cfg_rst_n`` rises. The core and its traffic
+are not disturbed. After the reset, the block forwards no new request until the
+acknowledge of the abandoned access has cleared, which takes a few ``cfg_clk``
+cycles, and then serves requests normally. A request still held after the reset
+is served as a new access.
 
 Latency and throughput
 ----------------------
@@ -425,7 +436,8 @@ each L2 request port sends one beat per cycle, and each L2 response port accepts
 one beat per cycle, when every channel is offered full load (for example, CU
 ports M and M+4 sending to channel M). Traffic spread at random over the
 channels loses some throughput to head-of-line blocking at the CU ports, and the
-rate measured for it is given in the specification.
+rate measured for it is given in the specification (*Saumur-XBAR specification*,
+Verification).
 
 Scan ports
 ----------

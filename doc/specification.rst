@@ -253,8 +253,10 @@ beats arriving out of order, and the output buffer then runs empty once. In the
 first, a beat goes straight to the output buffer while the beat after it waits in
 a macro, so the read of that beat lands one cycle late. In the second, the head
 beat waits in the holding buffer for its write. Both need a backlog in the
-macros and cost one cycle each, so the port still moves 999 beats per 1,000
-cycles with four channels answering it (testbench run ``backpressure``).
+macros. Each case costs one cycle every time it occurs, which can be every few
+lines when a port's reads come back out of release order, and no release rate is
+promised then. With its reads answered in release order, a port moves one beat
+per cycle.
 
 The slot table entry is cleared on the edge at which the release of beat 1 is
 decided, and the release pulse to the ingress follows on the edge at which beat 1
@@ -269,9 +271,15 @@ to the ``clk`` domain as a level through a two-stage synchronizer, with the held
 address and data crossing as data qualified by it. The ``clk`` side performs the
 access on one edge, captures read data into a hold register and raises its
 acknowledge level, which returns through a two-stage synchronizer. ``cfg_ack``
-then rises with ``cfg_rdata`` taken from the hold register. The ``clk`` half of
-the handshake (request synchronizer, acknowledge and read-data hold) is reset by
-``cfg_rst_n`` synchronized into ``clk``.
+then rises with ``cfg_rdata`` taken from the hold register.
+
+The ``clk`` half of the handshake (request synchronizer, acknowledge and
+read-data hold) is reset by a two-stage synchronizer in ``clk``, which is held in
+reset while ``cfg_rst_n`` is low or the ``cfg_clk`` reset synchronizer asserts its
+output. The ``clk`` half therefore leaves reset two ``clk`` edges after the
+``cfg_clk`` half has. The ``cfg_clk`` half clears its forwarded request only on a
+``cfg_clk`` edge, and a ``clk`` half released first could start an access from a
+stale request while ``cfg_clk`` is stopped.
 
 The ``cfg_clk`` side also receives ``rst_n`` through its own reset synchronizer.
 While that is asserted it forwards nothing. If it asserts after a request was
@@ -402,6 +410,28 @@ the protocol models document (*Protocol models*).
      - the planned runs of the first change below, and full offered load with every port on one channel in turn
    * - ``unexpected_flag`` (revision B's runs)
      - the planned run of the second change below
+
+The ``random`` run measures traffic spread at random over the channels. Every CU
+port offers packets back to back, each to a channel chosen at random and a
+quarter of them writes, and takes responses at full rate. Each L2 channel takes
+request beats at full rate, answers a read 4 to 60 cycles after receiving it and
+sometimes interleaves two responses. The rates below are the mean of the four
+channels over 2,000 cycles after 500 cycles of warm-up, in the testbench run
+``+test=random`` (seed 1) as the sign-off runs signoff_6 (base) and signoff_b_2
+(revision B) recorded them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - base, beats per 1,000 cycles
+     - revision B
+   * - L2 request port
+     - 764
+     - 730
+   * - L2 response port
+     - 748
+     - 715
 
 The runs planned for the first change are the following, beside the base runs
 unchanged:

@@ -178,9 +178,10 @@ listed in [tools/README.rst](tools/README.rst).
   entry that holds a data beat, which nothing reads unless the entry is a control
   beat, so no test can catch them. 28 of 30 mutants and 20 of 20 control mutants
   are caught.
-- The reorder buffer loses one release cycle in two cases of out-of-order
-  arrival (specification, Reorder buffer). The port still moves 999 beats per
-  1,000 cycles with four channels answering it.
+- The reorder buffer loses one release cycle each time one of two cases of
+  out-of-order arrival occurs (specification, Reorder buffer). That can be every
+  few lines when a port's reads come back out of release order, and no release
+  rate is promised then.
 - The message model is cut down to fit five minutes (see `doc/models.rst`), and
   its liveness is checked by invariants and a wait bound, not by a liveness
   property. The models were written alongside the RTL, not before it.
