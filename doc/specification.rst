@@ -349,9 +349,11 @@ ahead of the registers around them, which shortens the delay that hold into a
 macro (50 ps, with a 10% derate on its typical-only view) needs, while the
 macro's read path (218 ps clock to output, also derated) keeps its margin. The
 macro tree is built from the clock root after the register trees and trimmed
-by taking buffers out of its trunk, so its lead follows the placement. The
-routed layout of run route_4 gives 42 to 47 ps, and hold repair puts a buffer
-in front of 5,144 of the 6,360 macro inputs. ``cfg_clk``
+by taking buffers out of its trunk, so its lead follows the placement. A
+buffer is added at its root only where that brings the lead nearer 60 ps. In
+the routed layout of run route_6 the macros are 57.3 to 69.8 ps ahead at SS,
+and 2,845 of the 6,360 macro input pins sit behind a hold cell (run record
+cells_route_6). ``cfg_clk``
 has a small tree of its own for the register port's input, handshake and output
 registers.
 
@@ -520,7 +522,8 @@ at four, so it goes to the arbiters as the registered flag ``loss_full`` with no
 decoding. Each arbiter runs the round robin over reads beside the round robin
 over all requesters and picks one with ``read_first`` after both priority chains,
 to keep the added logic off the chains. The logic sits in the arbiter loop, which
-keeps 150 ps of setup slack at SS in the base for it. The count registers are
+has 175.7 ps of setup slack at SS in the base layout (run route_6) and 11.1 ps
+after ECO1 (run rev_b_2). The count registers are
 endpoints of that loop too, since a grant on any channel can raise a count, and
 their slack at SS is reported with the select and pointer registers in the run
 of each ECO step. In synthesis at SS, without wires, the worst loop endpoint

@@ -248,3 +248,23 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,499 (cells), 48.3%
      - `signoff_b_2.rst`
+   * - route_6
+     - d940762
+     - GDS of the base with the register port reset mend and derated macro checks, after two tries
+     - +5.2 (extracted by the flow)
+     - 0
+     - +8.0 at FF alone, +23.4 at SS
+     - 3 edges over the reserve, with free tracks
+     - 0
+     - 32,076 (cells), 48.0%
+     - `route_6.rst`
+   * - rev_b_2
+     - d940762
+     - ECO1 and ECO2 on route_6, fill and GDS of revision B
+     - +0.1 (extracted by the flow)
+     - 0
+     - +7.7 at FF alone, +23.3 at SS
+     - 227 edges over the reserve after ECO1, with free tracks
+     - 0
+     - 32,145 (cells), 48.1%
+     - `rev_b_2.rst`
