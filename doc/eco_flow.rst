@@ -19,8 +19,8 @@ that sign-off judged, so the figures of revision B count from the layout that
 was signed off. The scan chains of the start are read from its chain list.
 
 The changes land in three places, beside which placement kept room (see
-``flow/place.tcl``). The densest 10 um bins below are those of the final base
-layout, with the clock tree and hold buffers in them.
+``flow/place.tcl``). The densest 10 um bins below are those that the placement
+stage of the base reports, before the clock tree and hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -31,23 +31,22 @@ layout, with the clock tree and hold buffers in them.
      - densest bin
    * - request arbiters, ``u_req_arbiter_0`` to ``u_req_arbiter_3``
      - ECO1
-     - x 181 to 192 um, y 184 to 213 um, in the centre beside the request muxes
-     - 58%
+     - in the centre beside the request muxes
+     - 61%
    * - reorder buffers' slot tables and drop counters
      - ECO2
      - beside each reorder tile in the west and east bands
-     - 70%
+     - 62%
    * - register block ``u_regs``
      - ECO2
      - north centre
-     - 61%
+     - 54%
 
-The base has 2,899 leaf nets of the clock tree that clock flops, with at most
+The base has 2,836 leaf nets of the clock tree that clock flops, with at most
 32 flops on one. Its 16 scan chains hold 3,109 or 3,110 flops. They were cut
 in the order of a space-filling curve over the first global placement, so each
-chain covers a region of the core. Only chains 3, 7 and 12 come within 10 um of
-the arbiters, and flops that follow each other in a chain can lie up to 250 um
-apart in the final layout.
+chain covers a region of the core, and flops that follow each other in a chain
+can lie far apart in the final layout.
 
 Method
 ------
@@ -70,9 +69,14 @@ netlist and start:
    the gates that the old cells do not already carry, places them near their
    pins, repairs setup where the change cost slack and routes the changed nets
    globally. The old cells keep their places.
-4. Each new flop is put on an existing clock leaf of its own clock source, the
-   latest of those with room within 10 um of the nearest, with at most four new
-   flops on a leaf. No clock buffer is added.
+4. Each new flop is put on an existing clock leaf of its own clock source, with
+   at most four new flops on a leaf. No clock buffer is added. The flop is
+   first put on the nearest leaf with room, and the setup slack of the paths
+   into it and out of it is read on global routes. It then takes the leaf,
+   among those within 10 um of the nearest, whose arrival best balances the
+   two. The loss counts of ECO1 end deep cones and also feed the arbiter loop,
+   whose registers can be clocked early, so neither the latest nor the nearest
+   leaf suits them.
 5. The new flops are stitched into the existing chains (see Scan).
 6. The nets whose pins changed or moved lose their wires and are routed again,
    globally in one incremental session and then in detail. Where a detailed
@@ -81,7 +85,10 @@ netlist and start:
    repaired with the old cells kept out of the repair, and the changed nets are
    routed again.
 8. Hold is timed at FF alone by the base's timing ECO stage, ``flow/eco.tcl``,
-   as sign-off times it.
+   as sign-off times it. Where an endpoint is under its 4 ps margin, only the
+   nets of such endpoints are open to the hold repair. Given the whole design,
+   the repair raised every endpoint to the level of the worst one that it
+   mended, which cost 6,096 buffers for two scan inputs.
 
 After ECO2, the base's final stage (``flow/finish.tcl`` and ``flow/gds.py``)
 fills the layout and writes the GDS of revision B.
@@ -134,8 +141,9 @@ Results
 -------
 
 Figures count cells with signal pins, as sign-off does, so fill, decap and tap
-cells are left out. The base has 205,878 such cells (205,854 placed cells and
-24 macros).
+cells are left out. The base has 203,611 such cells (203,587 placed cells and
+24 macros). The figures are those of ``make figures-b`` and of the flow's logs
+in run ``rev_b_2``.
 
 .. list-table::
    :header-rows: 1
@@ -149,83 +157,79 @@ cells are left out. The base has 205,878 such cells (205,854 placed cells and
      - 8
      - 32
    * - cells added
-     - 904
+     - 726
      - 71
-     - 975
+     - 793
    * - cells removed
-     - 73
-     - 25
-     - 98
+     - 54
+     - 21
+     - 71
    * - cells resized
+     - 37
      - 0
-     - 0
-     - 0
+     - 41
    * - cells moved
      - 0
      - 0
-     - 0
+     - 4
    * - nets rerouted
-     - 1,948
-     - 771
-     - 2,211
+     - 1,360
+     - 217
+     - 1,569
    * - setup at SS, start and end
-     - 27.3 ps, 7.9 ps
-     - 7.9 ps, 9.6 ps
-     - 26.9 ps, 9.5 ps (final stages, with fill)
+     - 4.5 ps, 0.3 ps
+     - 0.3 ps, 0.2 ps
+     - 5.2 ps, 0.1 ps (final stages, with fill)
    * - arbiter loop at SS, start and end
-     - 197.2 ps, 13.6 ps
-     - 13.6 ps, 10.0 ps
+     - 175.7 ps, 11.1 ps
+     - 11.1 ps, 11.0 ps
      -
    * - hold at FF alone
-     - 7.5 ps
-     - 7.5 ps
+     - 7.7 ps
+     - 7.7 ps
      -
    * - scan chains
-     - 3,111 or 3,112 flops
+     - 9 of 3,111 and 7 of 3,112 flops
      - 15 of 3,112 and one of 3,111
      -
 
 Slacks are the flow's own extraction at SS (0.63 V, 100 C, 5% derates). The
 arbiter loop is the worst setup path into the registers of the four arbiters
-and the loss counts. Of ECO1's added cells, 489 come from the merge (the 24 flops
-and 465 gates), 380 are buffers of its setup repair, 28 buffer long serial
-wires and 7 are the renamed registers, which the figures count as removed and
-added. Its merge takes out 66 gates that the new netlist no longer uses, and
-ECO2's takes out 25.
+and the loss counts. Of ECO1's added cells, 484 come from the merge (the 24
+flops and 460 gates), 201 are buffers of its setup repair on global routes,
+30 buffer long serial wires, 4 are hold buffers and 7 are the renamed
+registers, which the figures count as removed and added. Its merge takes out
+47 gates that the new netlist no longer uses, and ECO2's takes out 21. The
+cells resized in ECO1 are base cells, and its hold repair reported 38
+resizings. Which step resized each of them was not traced.
 
-ECO1 costs the loop 184 ps, more than the 150 ps that the base kept for it,
-and leaves 13.6 ps. The loss counts are updated from the grants of all four
-arbiters, so their next state lies behind the grant chain, and the worst path
-runs from an ingress offer register through 26 cells into a loss count. The
-hold stage at FF found 7.5 ps after both steps, over its 4 ps margin, and kept
-each routed database as it was. The final layout has 206,731 cells at 48.3%
-utilization and no router violation after fill.
+ECO1 costs the loop 164.6 ps and leaves 11.1 ps. The loss counts are updated
+from the grants of all four arbiters, so their next state lies behind the
+grant chain, and the worst loop path runs from an ingress offer register into
+a loss count. After ECO1 two scan inputs of new flops were 1.8 and 2.4 ps
+over hold at FF, under the 4 ps margin, and the hold stage mended them with 4
+buffers. After ECO2 hold was 7.7 ps, and the routed database was kept. The
+final layout has 204,309 cells at 48.1% utilization and no router violation
+after fill.
 
 Both proofs pass. ``make equiv-eco1`` proves the netlist of ECO1 equal to the
 RTL with the first patch, and ``make equiv-b`` the final netlist of revision B
-equal to the RTL with both, each in about a minute. Given the synthesized
-netlist of ECO1 against the RTL of revision B, the same run fails with a
-difference at ``cfg_rdata[1]``, the read of the new flags.
-
-The final netlist has the same 3,368 cells on the clock nets as the base, of
-the same masters and on the same nets. The leaves gained the 32 new flops, and
-the seven renamed registers appear there under their new names.
+equal to the RTL with both, each in about a minute.
 
 ``make scan-shift-b`` shifts through all 16 chains of the final netlist and
 compares 49,791 bits at the scan outputs. With the scan enable of one flop tied
 low (``tests/cases/stuck_scan_enable.sh`` on a copy of the netlist) the same
-check fails on chain 7, with 3,112 mismatches.
+check fails, which the sign-off's fault check of revision B plants and runs.
 
 Sign-off
 --------
 
-Every check of the sign-off command first passed on revision B's layout in
-runs of a few checks each on the layout rebuilt at 49159b2 (run record
-``record_b_1``): among them ``frozen``, which compared the layouts and found
-no change to the clock tree beyond the listed flip-flops and none to the pins,
-pin order or outline, and the goal that bounds ``cells_moved`` (0 against at
-most 4,117). Revision B's whole run with ``--release`` (``signoff_b_2``, at
-eb19213, on the layout rebuilt from committed files) then ended in SIGNOFF
-PASS, with +27.2 ps of setup at SS and +7.3 ps of hold at FF. The hand-off
-views of revision B (``make views-b``, in ``build/rev_b/views``) come from the
-layout that run signed off. No item of revision B's layout is open.
+Every check of the sign-off command has passed on revision B's layout, in
+runs of a few checks each that also renewed its recorded figures (run record
+``record_b_2``): among them ``frozen``, which compares the layout with the
+base's final one and allows changes to the clock tree only at the listed
+flip-flops, and the goal that bounds ``cells_moved`` at 4,117. Sign-off gives
++7.1 ps of setup at SS and +7.7 ps of hold at FF. No whole run with
+``--release`` has yet judged this layout, so revision B is not signed off. The
+hand-off views of revision B (``make views-b``, in ``build/rev_b/views``) come
+from this layout.

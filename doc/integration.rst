@@ -5,7 +5,8 @@ Saumur-XBAR is hardened flat as one block, 385.56 um square (148,657 um2), and
 is placed in the shader-engine top as a hard macro. Its ports and their
 protocols are given in the interface specification (*Saumur-XBAR interface*).
 These notes give what the top needs beyond them. Figures come from the routed
-layout of run route_5 and its sign-off run signoff_4 (see ``runs/``).
+layouts of runs route_6 (base) and rev_b_2 (revision B) and from the sign-off
+runs record_base_2 and record_b_2 on them (see ``runs/``).
 
 The block ships as two revisions with the same top module, ports, outline and
 pin order. Revision B is the base layout with the two changes after netlist
@@ -70,12 +71,11 @@ constraints carry port budgets against an inner clock pin at the mean arrival,
 so they serve flat timing of the top with the netlist and the parasitics, and
 not timing against the models.
 
-The base's views come from the layout that its release run ``signoff_6``
-signed off (SIGNOFF PASS at commit 57fb9c5). Revision B's come from its layout
-as ``make final-b`` rebuilds it, which its release run ``signoff_b_2`` signed
-off (SIGNOFF PASS at commit eb19213). Both runs made the views from the
-layouts they judged, and later commits change no input of either build.
-The timing models and parasitics of both are the flow's own extraction.
+Both sets of views come from the layouts that ``make final`` and
+``make final-b`` build, those of runs route_6 and rev_b_2. Every sign-off check
+has passed on them in the runs record_base_2 and record_b_2, made a few checks
+at a time, and no whole sign-off run has yet judged them (see the README). The
+timing models and parasitics of both are the flow's own extraction.
 
 Pins
 ----
@@ -132,20 +132,20 @@ Clocks and timing at the ports
      - insertion delay, TT (mean)
    * - ``clk``
      - 1 ns
-     - 342.5, 366.4, 391.2 ps
-     - 275.5 ps
+     - 362.6, 384.6, 410.5 ps
+     - 289.2 ps
    * - ``cfg_clk``
      - 10 ns
-     - 200.2, 203.6, 215.0 ps
-     - 153.3 ps
+     - 201.3, 202.6, 207.8 ps
+     - 151.4 ps
 
 The port budgets count from the mean clock arrival at the block's registers.
 The top gets 500 ps of each cycle at the CU ports, 400 ps at the L2 ports and
 4 ns at the register port, in each direction, measured from a clock edge that
 reaches the neighbouring units' registers at the block's mean insertion delay.
 The top's tree must therefore deliver the neighbours' clocks that much later
-than the edge at the block's clock pins. Port registers sit within 24.8 ps of
-the mean at SS (clock report of route_5).
+than the edge at the block's clock pins. Port registers sit within 24.9 ps of
+the mean at SS (clock report of route_6).
 
 ``rst_n`` and ``cfg_rst_n`` assert asynchronously and reach only the clear pins
 of their reset synchronizers, within 1 ns of the pin. Their release is
@@ -195,25 +195,26 @@ The rules of ``UNEXPECTED`` are given in the interface specification
 under them in its L2 request port section (Arbitration).
 
 The clock tree, macros and pins of the base are kept, and the new flip-flops
-hang on existing clock leaves. The clock figures above are those of the base,
-and the clock report has not been run on revision B.
+hang on existing clock leaves. The clock report of revision B gives the base's
+insertion delays within 0.2 ps, and its port registers sit within 24.8 ps of
+the mean at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - slack (flow's extraction)
-     - base (route_5)
-     - revision B (rev_b_1)
+     - base (route_6)
+     - revision B (rev_b_2)
    * - setup at SS
-     - +26.9 ps
-     - +9.5 ps
+     - +5.2 ps
+     - +0.1 ps
    * - arbiter loop at SS
-     - +197.2 ps
-     - +10.0 ps
+     - +175.7 ps
+     - +11.0 ps
    * - hold at FF alone
-     - +7.5 ps
-     - +7.5 ps
+     - +8.0 ps
+     - +7.7 ps
 
-The flow's extraction read the base's setup 14.5 ps worse than sign-off, which
-gave +41.4 ps at SS and +7.3 ps of hold at FF. For revision B sign-off gives
-+27.2 ps at SS and +7.3 ps of hold at FF (run record ``record_b_1``).
+Sign-off reads the base's setup at SS as +7.4 ps and its hold at FF as +7.7 ps
+(``record_base_2``). For revision B it gives +7.1 ps at SS and +7.7 ps of
+hold at FF (``record_b_2``).

@@ -419,8 +419,8 @@ quarter of them writes, and takes responses at full rate. Each L2 channel takes
 request beats at full rate, answers a read 4 to 60 cycles after receiving it and
 sometimes interleaves two responses. The rates below are the mean of the four
 channels over 2,000 cycles after 500 cycles of warm-up, in the testbench run
-``+test=random`` (seed 1) as the sign-off runs signoff_6 (base) and signoff_b_2
-(revision B) recorded them.
+``+test=random`` (seed 1) as the sign-off runs record_base_2 (base) and
+record_b_2 (revision B) recorded them.
 
 .. list-table::
    :header-rows: 1

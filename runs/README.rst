@@ -268,3 +268,23 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0
      - 32,145 (cells), 48.1%
      - `rev_b_2.rst`
+   * - record_base_2
+     - 61d6838 (layout of d940762)
+     - every sign-off check on route_6, in four runs, with the figures recorded
+     - +7.4
+     - 0
+     - +7.7 at FF, +22.7 at SS
+     - as route_6
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,076 (cells), 48.0%
+     - `record_base_2.rst`
+   * - record_b_2
+     - 61d6838 (layout of d940762)
+     - every sign-off check on rev_b_2, in three runs, with the figures recorded
+     - +7.1
+     - 0
+     - +7.7 at FF, +22.6 at SS
+     - as rev_b_2
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,145 (cells), 48.1%
+     - `record_b_2.rst`

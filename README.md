@@ -7,27 +7,30 @@ one arbitrated request channel and one broadcast response bus per L2 channel,
 register port on its own 100 MHz clock. It is implemented flat in ASAP7 at
 1.0 GHz with 24 `fakeram7_64x256` macros.
 
-<img src="runs/route_5/layout.png" alt="routed layout of the base" width="300">
+<img src="runs/route_6/layout.png" alt="routed layout of the base" width="300">
 
-Release 1.0 ships both revisions of the block, each **signed off**: the base
-`saumur_xbar`, and revision B `saumur_xbar_b`, which carries the two functional
-changes after netlist freeze, made by ECOs on the base's final layout. Each
-revision's whole sign-off run with `--release` ended in SIGNOFF PASS in both
-modes at SS, TT and FF, with an empty pending list.
+The block ships in two revisions: the base `saumur_xbar`, and revision B
+`saumur_xbar_b`, which carries the two functional changes after netlist freeze,
+made by ECOs on the base's final layout. Every sign-off check has passed on the
+layouts of both revisions as this commit builds them, in runs of a few checks
+each. The whole sign-off run of each revision with `--release` has not yet been
+made on these layouts, so neither revision is signed off at this commit.
 
-## Release 1.0
+## Release state
 
-| revision | release run | commit of the run | record |
+| revision | layout | sign-off checks | whole run with `--release` |
 |---|---|---|---|
-| base `saumur_xbar` | `signoff_6`: SIGNOFF PASS, 31 checks passed | `57fb9c5` | `runs/signoff_6.rst` |
-| revision B `saumur_xbar_b` | `signoff_b_2`: SIGNOFF PASS, 31 checks passed | `eb19213` | `runs/signoff_b_2.rst` |
+| base `saumur_xbar` | `route_6` | all passed in parts, `record_base_2` (`runs/record_base_2.rst`) | not yet made |
+| revision B `saumur_xbar_b` | `rev_b_2` (ECOs on `route_6`) | all passed in parts, `record_b_2` (`runs/record_b_2.rst`) | not yet made |
 
-Release 1.0 is the commit that adds this section. The commits after
-`57fb9c5`, the base's release run, change only this README, run records in
-`runs/` (not `runs/signoff.csv`) and the integration and ECO notes in `doc/`,
-none of them an input of either revision's build or sign-off, so both release
-runs judged the layouts that the release commit rebuilds. Each run began on an
-empty build folder and rebuilt its layout from committed files first.
+Both layouts are built from the inputs of commit `d940762`, which the later
+commits leave unchanged, and the runs above were made at `61d6838`. Release
+1.0, at commit `8b68076`, shipped the layouts of `route_5` and `rev_b_1`, signed
+off by the runs `signoff_6` and `signoff_b_2`. Its RTL lacks the mend of the
+register port reset and its constraints timed the macros' setup and hold checks
+without their derate, so it is superseded. The next release waits on the two whole runs.
+No ECO script or patch went out of use: revision B is made by the same two
+patches and ECO stages, now on the layout of `route_6`.
 
 What ships, for each revision, from `make views` (the base in `build/views`,
 revision B in `build/rev_b/views`):
@@ -47,82 +50,71 @@ arbitration order); `doc/interface.rst` gives both revisions' registers.
 
 `make signoff` rebuilds both layouts from a clean checkout and runs both whole
 sign-offs one after the other (`make signoff SIGNOFF_ARGS=--release` for
-release runs). On a 15-core, 47 GB machine with nothing beside it, the base's
-part took 6 hours 8 minutes (`signoff_6`) and revision B's 6 hours 33 minutes
-(`signoff_b_2`, which began on an empty build folder and so rebuilt the base's
-layout too, about 13 minutes of it). `make signoff` therefore takes about
-12 hours 30 minutes there. It has not been timed as one command: the two
-release runs were made separately, each with `make signoff-base` or
-`make signoff-b` and `SIGNOFF_ARGS=--release`.
-Two whole runs cannot share that machine: the sign-off process holds 14 to
-18 GB and each constraint audit 4.4 GB.
+release runs). On a 15-core, 47 GB machine with nothing beside it, a whole run
+of one revision took 6 hours 8 minutes to 6 hours 33 minutes in release 1.0
+(`signoff_6`, `signoff_b_2`), so `make signoff` takes about 12 hours 30
+minutes there. It has not been timed as one command. Two whole runs cannot
+share that machine: the sign-off process holds 14 to 18 GB and each constraint
+audit 4.4 to 5.3 GB.
 
 ## Targets and results
 
-The base's figures come from its release run `signoff_6` at `57fb9c5` and its
-routed layout (`route_5`), revision B's from its release run `signoff_b_2` at
-`eb19213` and its layout (`rev_b_1`, rebuilt to the same figures), except
-where a run is named. Slacks marked "flow" are the flow's own extraction; the
-others are sign-off's.
+Sign-off figures come from the runs `record_base_2` and `record_b_2` at
+`61d6838`, flow figures from the layouts `route_6` and `rev_b_2`. Slacks marked
+"flow" are the flow's own extraction; the others are sign-off's.
 
-| target | specification | base (`signoff_6`, `57fb9c5`) | revision B (`signoff_b_2`, `eb19213`) |
+| target | specification | base (`route_6`, `record_base_2`) | revision B (`rev_b_2`, `record_b_2`) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +41.4 ps at SS; +26.9 ps (flow, `route_5`) | met at every corner in both modes: +27.2 ps at SS; +9.5 ps (flow, `rev_b_1`) |
-| hold at FF and SS | >= 0 | +7.3 ps at FF, +18.6 ps at SS | +7.3 ps at FF, +18.1 ps at SS |
-| register port clock | 100 MHz, asynchronous | crossings pass in both modes | crossings pass in both modes |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup slack >= 0 | met at every corner in both modes: +7.4 ps at SS; +5.2 ps (flow) | met at every corner in both modes: +7.1 ps at SS; +0.1 ps (flow) |
+| hold at FF and SS | >= 0 | +7.7 ps at FF, +22.7 ps at SS | +7.7 ps at FF, +22.6 ps at SS |
+| macro setup and hold | 50 ps with a 10% derate on the typical-only view | 55 ps timed at every macro input, in both SDCs | the same |
+| register port clock | 100 MHz, asynchronous | crossings pass in both modes, with the register port's reset crossing listed | the same |
 | modes | func, shift (16 chains at 100 MHz) | setup and hold pass in both at SS, TT and FF; 16 chains of 3,109 or 3,110 flip-flops; shift simulation of the routed netlist passes | the same; 16 chains of 3,111 or 3,112; shift simulation passes |
 | uncertainty | 30 ps setup, 8 ps hold | in both SDCs; sdc, constrained and exceptions pass | the same SDCs; sdc, constrained and exceptions pass |
 | port budgets | CU 500 ps, L2 400 ps, register port 4 ns | in both SDCs, counted from the mean clock arrival; sdc, constrained and exceptions pass | the same |
-| utilization, near-square outline | 48% | 48.3% routed, core 381.24 um square | 48.3% on the same outline |
-| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 57%, 64%, 57% after placement (`runs/route_4.rst`) | both changes placed in it; no base cell moved or resized (goal: at most 4,117) |
-| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes (`runs/route_4.rst`); no net above M7 | the same pins; the pin-order check passes; no net above M7 |
-| port-register clock skew | within 50 ps of the mean arrival | 28.9 ps at SS, 23.2 ps at TT, 19.1 ps at FF; 24.8 ps at SS (clock report) | 30.4 ps at SS, 24.7 ps at TT, 20.4 ps at FF; 26.7 ps at SS (clock report) |
-| clock-pin slew | at most 60 ps at TT | 27.1 ps (sign-off), 27.4 ps (clock report) | 28.4 ps (sign-off), 29.4 ps (clock report) |
+| utilization, near-square outline | 48% | 48.0% routed, core 381.24 um square | 48.1% on the same outline |
+| ECO room beside arbiters, slot tables, registers | densest 10 um bin below 65% | 61%, 62%, 54% after placement | both changes placed in it; 41 base cells resized, 4 moved (goal: at most 4,117 moved) |
+| pin sides, routing layers | CU 0-3 west, 4-7 east, L2 south, rest north; up to M7 | floorplan check passes; no net above M7 | the same pins; the pin-order check passes; no net above M7 |
+| port-register clock skew | within 50 ps of the mean arrival | 26.5 ps at SS, 22.5 ps at TT, 20.5 ps at FF; 24.9 ps at SS (clock report) | 26.6 ps at SS, 22.6 ps at TT, 20.7 ps at FF; 24.8 ps at SS (clock report) |
+| clock-pin slew | at most 60 ps at TT | 27.8 ps (sign-off), 28.8 ps (clock report) | 34.0 ps (sign-off), 35.8 ps (clock report) |
 | SLVT share | at most 32% of cells | 0% (LVT only) | 0% |
-| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.32% on VDD, 1.07% on VSS, 247.0 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | 1.32% on VDD, 1.07% on VSS, 246.8 mW |
+| static IR drop at TT | within 3% per rail, 4 mW a macro | 1.28% on VDD, 1.09% on VSS, 247.2 mW (macro power from Liberty, an estimate), supplies ideal at the M9 straps | 1.28% on VDD, 1.09% on VSS, 247.0 mW |
 | DRC, LVS | no rule beyond a stock block's | drc passes on 305 of 1,521 windows, lvs passes (metal traced to every pin); the router's rules, opens and shorts pass with 0 violations | the same, on revision B's GDS |
 | request throughput, every L2 port | >= 990 beats per 1,000 cycles | 1000 (bench `workload`) | 1000 |
 | response throughput, every L2 port | >= 990 beats per 1,000 cycles | 999 (bench `workload`) | 1000 |
 | zero-load latency, request | <= 7 cycles | 6 (read 4, write 6; bench `latency`) | 6 |
 | zero-load latency, response | <= 7 cycles | 4 (bench `latency`) | 4 |
-| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,384 cells at synthesis (sign-off's count; 124,408 in the first synthesis, `runs/synth_1.rst`), 205,854 placed | 124,589 at synthesis, 206,731 placed |
+| planned size | about 50,000 cells in the requirements, 100,000 in the limits | 124,391 cells at synthesis (sign-off's count), 203,587 placed | 124,921 at synthesis, 204,309 placed |
 | die area | at most 148,657 um2 (locked goal) | 148,656.5 um2 | 148,656.5 um2 |
 
 ## Status
 
 Closed: the specification, interface and design review table; the full RTL,
-frozen; the testbench (twelve runs, with coverage and mutants); the protocol and
-pipeline models; constraints for both modes; synthesis; floorplan, power grid,
-sixteen scan chains, placement, clock trees, routing, the timing ECO stage, fill
-and GDS; the outline, fixed at a 381.24 um core (die 385.56 um square,
-148,657 um2) for 48%, now a locked goal; the project's own checks (scan shift,
-four-state reset, design figures, clock report), each seen to fail on a planted
-fault in the sign-off's fault list; the whole sign-off run of the routed layout
-with the constraint audits and the clock check (`signoff_5`), the recorded
-run of the audits that completes its figures (`record_base_1`), and the base's
-whole run with `--release`, which ended in SIGNOFF PASS (`signoff_6`, at `57fb9c5`); the hand-off
-views of both revisions; the account of the cells added after synthesis
-(`runs/cells_route_5.rst`).
+with the register port reset mended; the testbench (twelve runs, with coverage
+and mutants), whose register port reset runs fail without the mend; the
+protocol and pipeline models; constraints for both modes, with the macros'
+checks derated; synthesis; floorplan, power grid, sixteen scan chains,
+placement, clock trees, routing, the timing ECO stage, fill and GDS of the base
+(`runs/route_6.rst`); the outline, fixed at a 381.24 um core (die 385.56 um
+square, 148,657 um2) for 48%, now a locked goal; revision B's two ECOs on that
+layout (`runs/rev_b_2.rst`, `doc/eco_flow.rst`), with no clock tree, pin,
+outline or power grid change; the proofs of the final netlists against their
+RTL (`make equiv-eco1`, `make equiv-b`, and the base's final netlist by the
+same job); the project's own checks (scan shift, four-state reset, design
+figures, clock report, pin order), each seen to fail on a planted fault in the
+sign-off's fault list; every sign-off check on both layouts, in parts, with the
+recorded figures renewed (`record_base_2`, `record_b_2`); the hand-off views of
+both revisions; the account of the cells added after synthesis
+(`runs/cells_route_6.rst`).
 
-Revision B's RTL is the frozen RTL with two patches in `eco/` (read-before-write
+Revision B's RTL is the RTL with two patches in `eco/` (read-before-write
 priority with a loss count per CU port, and the unexpected-response flags at
 register 0x01), reviewed as a plan change (`doc/design_review.rst`). The
-testbench and reference model take `+revision=b`, and revision B's bench,
-coverage and mutants pass in sign-off (`runs/bench_b_1.rst`). Both ECOs are
-made on the final base layout (`runs/rev_b_1.rst`, `doc/eco_flow.rst`): no cell
-of the base moved or was resized, the clock tree, pins, outline and power grid
-are unchanged, the arbiter loop keeps 13.6 ps of setup at SS after the first
-change and 10.0 ps in revision B by the flow's extraction, and the netlists of
-both steps are proved equal to their RTL. The layout with the first change
-alone passed every logic and timing check, with the constraint audits, in both
-modes at SS, TT and FF (`runs/eco1_1.rst`, at `311f830`). Revision B's whole
-run with `--release` ended in SIGNOFF PASS (`signoff_b_2`, at `eb19213`), its
-figures within the bounds of those recorded in `runs/record_b_1.rst`. `make views`
-builds the hand-off views of both revisions and checks that their pin order
-is the same (`doc/integration.rst`).
+testbench and reference model take `+revision=b`.
 
-Open: nothing that release 1.0 needs; the pending lists are empty (since
-`cf7474f`). The weaknesses below stay listed.
+Open: the whole sign-off run with `--release` of each revision on its layout
+(`make signoff-base` and `make signoff-b` with `SIGNOFF_ARGS=--release`, about
+6 hours each). The pending lists are empty.
 
 ## Building
 
@@ -155,29 +147,35 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Known weaknesses
 
-- The netlist has 124,408 cells against the requirements' 50,000 and the limits'
-  planned 100,000 (within the 1.5 times that sign-off allows). The record of the
-  first synthesis gives the causes.
-- The routed layout has 205,854 cells, 83,047 of them added after synthesis
-  (`runs/cells_route_5.rst`, made by `make cell-account`). Hold repair put in
-  51,146 (62%), placement repair 19,574, port buffers 6,450, the clock trees
-  3,368 and setup repair 2,397. The added cells take 6,489 um2 and 15% of the
-  247 mW, by sign-off's power of each instance. Most hold cells sit on scan links between flip-flops under
-  different clock gates (34,185), because the chains are stitched by place and
-  not by clock gate, and the repairs' margins on estimated wires put in about
-  23,800 that the final timing may not need. Stitching each gate's flip-flops
-  together and repairing hold once on extracted wires would take out most of
-  them. Neither has been tried.
-- The macros are clocked 44.5 to 55.4 ps ahead of the register mean at SS but
-  only 19.2 to 29.2 ps at FF, against the specification's 60 ps, and 5,322 of
-  the 6,360 macro input pins sit behind a hold cell (route_5). The lower
-  placement density that opened the ECO room moved the register trees, and the
-  macro tree's trunk has no buffer left to take out. A longer lead would spare
-  most of those cells, but the worst setup paths end at the macro inputs.
-- Two mutants of the CU ingress survive. Both change the write flag of a buffer
+- The netlist has 124,391 cells (sign-off's count) against the requirements'
+  50,000 and the limits' planned 100,000 (within the 1.5 times that sign-off
+  allows). The record of the first synthesis gives the causes.
+- The routed layout of the base has 203,587 cells, 80,847 of them added after
+  synthesis (`runs/cells_route_6.rst`, made by `make cell-account`). Hold
+  repair put in 47,855 (59%), placement repair 19,634, port buffers 6,449, the
+  clock trees 3,309 and setup repair 3,439. The added cells take 6,193 um2 and
+  15% of the 247.2 mW, by sign-off's power of each instance. Most hold cells sit
+  on scan links between flip-flops under different clock gates (33,802),
+  because the chains are stitched by place and not by clock gate, and about
+  26,300 of the hold cells may not be needed by the final timing. Stitching
+  each gate's flip-flops together and repairing hold once on extracted wires
+  would take out most of them. Neither has been tried.
+- The macros are clocked 57.3 to 69.8 ps ahead of the register mean at SS, but
+  only 31.7 to 40.0 ps at FF, against the specification's 60 ps, because the
+  lead is set at SS. 2,845 of the 6,360 macro input pins sit behind a hold cell.
+- Setup at SS has 7.4 ps to spare on the base (`record_base_2`) and
+  7.1 ps on revision B (`record_b_2`). The base's worst path runs from
+  `cu2_rsp_ready`, at its 500 ps budget, to the enable of a reorder buffer's
+  output clock gate, which is clocked from high in the tree.
+- Hold at FF has 7.7 ps to spare on the base and 7.7 ps on revision B. The
+  flow's route stage times both corners in one session and reads input-port
+  hold up to 11 ps better than sign-off, so the timing ECO stage times FF alone
+  before fill.
+- Two mutants of the CU ingress can survive. Both change the write flag of a buffer
   entry that holds a data beat, which nothing reads unless the entry is a control
-  beat, so no test can catch them. 28 of 30 mutants and 20 of 20 control mutants
-  are caught.
+  beat, so no test can catch them. 29 of 30 mutants and 20 of 20 control
+  mutants are caught on the base (`record_base_2`), whose draw held only one
+  of the two.
 - The reorder buffer loses one release cycle each time one of two cases of
   out-of-order arrival occurs (specification, Reorder buffer). That can be every
   few lines when a port's reads come back out of release order, and no release
@@ -188,22 +186,14 @@ listed in [tools/README.rst](tools/README.rst).
 - Global routing leaves a few edges over the layer reserve (with free tracks),
   which detailed routing clears; the stage stops only on an edge with no free
   track.
-- Hold at FF has 7.3 ps to spare (signoff_5). The flow's route stage times both corners in
-  one session and reads input-port hold up to 11 ps better than sign-off, so
-  the timing ECO stage times FF alone before fill.
-- A whole sign-off run is long: the release runs took 6 hours 8 minutes
-  (base, `signoff_6`) and 6 hours 33 minutes (revision B, `signoff_b_2`) on a
-  15-core machine with nothing beside them, of which the two slow-corner
-  constraint audits, which go port by port over the 6,455 ports, took 3 hours
-  37 minutes to 4 hours 3 minutes. `make signoff`, which makes both, takes
-  about 12 hours 30 minutes by those figures and has not been timed whole.
-- A whole sign-off run took 7 hours 3 minutes in `signoff_5`, on the machine of
-  that session, shared with other work; the slow-corner constraint audits, which go
-  port by port over the 6,455 ports, took 4 hours 48 minutes of it. On the
-  machine of `record_base_1` the same audits took 2 hours 10 minutes, and
-  rebuilding both layouts from committed files 15 minutes; a whole run there has
-  not been timed. At 3 sign-off threads or fewer the two audits run one after
-  the other (`make signoff` uses 12).
-- CI took 20 minutes on a clean clone of dbe4828 with an empty HOME, on the
-  15-core machine of the release runs (11 minutes on a clean clone of 311f830,
-  21.6 minutes on one of e2020ce, on earlier machines).
+- A whole sign-off run is long: the release runs of release 1.0 took 6 hours 8
+  minutes (base, `signoff_6`) and 6 hours 33 minutes (revision B,
+  `signoff_b_2`) on a 15-core machine with nothing beside them, of which the
+  two slow-corner constraint audits, which go port by port over the 6,455
+  ports, took 3 hours 37 minutes to 4 hours 3 minutes. On a machine of the same
+  kind the audits of `record_base_2` and `record_b_2`, both runs side by side,
+  took 2 hours 12 minutes. `make signoff`, which makes both whole runs, has not
+  been timed whole. At 3 sign-off threads or fewer the two audits of a run go
+  one after the other (`make signoff` uses 12).
+- CI took 11 minutes on a clean clone of acc48df with an empty HOME, on the
+  15-core machine of the record runs, beside a sign-off run of revision B.
