@@ -288,3 +288,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,145 (cells), 48.1%
      - `record_b_2.rst`
+   * - signoff_7
+     - f16dc2d (layout of d940762, rebuilt, and run)
+     - whole sign-off of the base with ``--release``, both modes, SS, TT and FF: SIGNOFF PASS
+     - +7.4
+     - 0
+     - +7.7 at FF (the run's hold figure; SS not read)
+     - as route_6
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,076 (cells), 48.0%
+     - `signoff_7.rst`
