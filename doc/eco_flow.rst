@@ -229,7 +229,7 @@ runs of a few checks each that also renewed its recorded figures (run record
 ``record_b_2``): among them ``frozen``, which compares the layout with the
 base's final one and allows changes to the clock tree only at the listed
 flip-flops, and the goal that bounds ``cells_moved`` at 4,117. Sign-off gives
-+7.1 ps of setup at SS and +7.7 ps of hold at FF. No whole run with
-``--release`` has yet judged this layout, so revision B is not signed off. The
++7.1 ps of setup at SS and +7.7 ps of hold at FF. The whole sign-off run with
+``--release`` on this layout (``signoff_b_3``) gave SIGNOFF PASS. The
 hand-off views of revision B (``make views-b``, in ``build/rev_b/views``) come
 from this layout.

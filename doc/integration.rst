@@ -6,8 +6,8 @@ is placed in the shader-engine top as a hard macro. Its ports and their
 protocols are given in the interface specification (*Saumur-XBAR interface*).
 These notes give what the top needs beyond them. Figures come from the routed
 layouts of runs route_6 (base) and rev_b_2 (revision B) and from the sign-off
-runs record_base_2 and record_b_2 on them, and for the base the release run
-signoff_7, which repeated its figures (see ``runs/``).
+runs record_base_2 and record_b_2 on them, which the release runs signoff_7
+(base) and signoff_b_3 (revision B) repeated (see ``runs/``).
 
 The block ships as two revisions with the same top module, ports, outline and
 pin order. Revision B is the base layout with the two changes after netlist
@@ -75,8 +75,8 @@ not timing against the models.
 Both sets of views come from the layouts that ``make final`` and
 ``make final-b`` build, those of runs route_6 and rev_b_2. Every sign-off check
 has passed on them in the runs record_base_2 and record_b_2, made a few checks
-at a time. The base's whole sign-off run with ``--release`` (signoff_7) passed;
-revision B's has not yet been made (see the README). The
+at a time, and the whole sign-off runs with ``--release`` of both passed
+(signoff_7 and signoff_b_3). The
 timing models and parasitics of both are the flow's own extraction.
 
 Pins

@@ -298,3 +298,13 @@ count of tracks over capacity. Area is the standard-cell area without macros.
      - 0 beyond stock rules (305 windows); router's rules 0
      - 32,076 (cells), 48.0%
      - `signoff_7.rst`
+   * - signoff_b_3
+     - 12380a4 (layout of d940762, built, and run)
+     - whole sign-off of revision B with ``--release``, both modes, SS, TT and FF: SIGNOFF PASS
+     - +7.1
+     - 0
+     - +7.7 at FF (the run's hold figure; SS not read)
+     - as rev_b_2
+     - 0 beyond stock rules (305 windows); router's rules 0
+     - 32,145 (cells), 48.1%
+     - `signoff_b_3.rst`

@@ -13,26 +13,26 @@ The block ships in two revisions: the base `saumur_xbar`, and revision B
 `saumur_xbar_b`, which carries the two functional changes after netlist freeze,
 made by ECOs on the base's final layout. Every sign-off check has passed on the
 layouts of both revisions as this commit builds them, in runs of a few checks
-each. The base is signed off: its whole sign-off run with `--release`
-(`signoff_7`, at `f16dc2d`) gave SIGNOFF PASS. Revision B's whole run with
-`--release` has not yet been made on its layout, so revision B is not signed
-off at this commit.
+each. Both revisions are signed off: the whole sign-off runs with `--release`
+gave SIGNOFF PASS on the base (`signoff_7`, at `f16dc2d`) and on revision B
+(`signoff_b_3`, at `12380a4`).
 
 ## Release state
 
 | revision | layout | sign-off checks | whole run with `--release` |
 |---|---|---|---|
 | base `saumur_xbar` | `route_6` | all passed in parts, `record_base_2` (`runs/record_base_2.rst`) | SIGNOFF PASS, `signoff_7` at `f16dc2d` (`runs/signoff_7.rst`) |
-| revision B `saumur_xbar_b` | `rev_b_2` (ECOs on `route_6`) | all passed in parts, `record_b_2` (`runs/record_b_2.rst`) | not yet made |
+| revision B `saumur_xbar_b` | `rev_b_2` (ECOs on `route_6`) | all passed in parts, `record_b_2` (`runs/record_b_2.rst`) | SIGNOFF PASS, `signoff_b_3` at `12380a4` (`runs/signoff_b_3.rst`) |
 
 Both layouts are built from the inputs of commit `d940762`, which the later
-commits leave unchanged. The runs in parts were made at `61d6838`, the base's
-release run at `f16dc2d`. Release
-1.0, at commit `8b68076`, shipped the layouts of `route_5` and `rev_b_1`, signed
-off by the runs `signoff_6` and `signoff_b_2`. Its RTL lacks the mend of the
-register port reset and its constraints timed the macros' setup and hold checks
-without their derate, so it is superseded. The next release waits on revision
-B's whole run.
+commits leave unchanged. The runs in parts were made at `61d6838`, the release
+runs at `f16dc2d` (base) and `12380a4` (revision B). Release 1.1 is the
+layouts of `route_6` and `rev_b_2` as commit `12380a4` builds them, signed off
+by `signoff_7` and `signoff_b_3`. It supersedes release 1.0, at commit
+`8b68076` (the layouts of `route_5` and `rev_b_1`, signed off by `signoff_6`
+and `signoff_b_2`), whose RTL lacks the mend of the register port reset and
+whose constraints timed the macros' setup and hold checks without their
+derate.
 No ECO script or patch went out of use: revision B is made by the same two
 patches and ECO stages, now on the layout of `route_6`.
 
@@ -55,17 +55,18 @@ arbitration order); `doc/interface.rst` gives both revisions' registers.
 `make signoff` rebuilds both layouts from a clean checkout and runs both whole
 sign-offs one after the other (`make signoff SIGNOFF_ARGS=--release` for
 release runs). On a 15-core, 47 GB machine with nothing beside it, a whole run
-of one revision took 6 hours 8 minutes to 6 hours 33 minutes in release 1.0
-(`signoff_6`, `signoff_b_2`) and 6 hours 32 minutes for the base now
-(`signoff_7`), so `make signoff` takes about 13 hours there. It has not been timed as one command. Two whole runs cannot
+of one revision took 6 hours 32 minutes for the base (`signoff_7`) and
+6 hours 27 minutes for revision B (`signoff_b_3`) in release 1.1, so
+`make signoff` takes about 13 hours there. It has not been timed as one command. Two whole runs cannot
 share that machine: the sign-off process holds 14 to 18 GB and each constraint
 audit 4.4 to 5.3 GB.
 
 ## Targets and results
 
 Sign-off figures come from the runs `record_base_2` and `record_b_2` at
-`61d6838`, which the base's release run `signoff_7` at `f16dc2d` repeated
-figure for figure, flow figures from the layouts `route_6` and `rev_b_2`. Slacks marked
+`61d6838`, which the release runs `signoff_7` (base, at `f16dc2d`) and
+`signoff_b_3` (revision B, at `12380a4`) repeated figure for figure, flow
+figures from the layouts `route_6` and `rev_b_2`. Slacks marked
 "flow" are the flow's own extraction; the others are sign-off's.
 
 | target | specification | base (`route_6`, `record_base_2`) | revision B (`rev_b_2`, `record_b_2`) |
@@ -108,8 +109,9 @@ RTL (`make equiv-eco1`, `make equiv-b`, and the base's final netlist by the
 same job); the project's own checks (scan shift, four-state reset, design
 figures, clock report, pin order), each seen to fail on a planted fault in the
 sign-off's fault list; every sign-off check on both layouts, in parts, with the
-recorded figures renewed (`record_base_2`, `record_b_2`); the base's whole
-sign-off run with `--release`, SIGNOFF PASS (`signoff_7`); the hand-off views of
+recorded figures renewed (`record_base_2`, `record_b_2`); the whole sign-off
+runs with `--release` of both revisions, SIGNOFF PASS (`signoff_7`,
+`signoff_b_3`); the hand-off views of
 both revisions; the account of the cells added after synthesis
 (`runs/cells_route_6.rst`).
 
@@ -118,9 +120,7 @@ priority with a loss count per CU port, and the unexpected-response flags at
 register 0x01), reviewed as a plan change (`doc/design_review.rst`). The
 testbench and reference model take `+revision=b`.
 
-Open: revision B's whole sign-off run with `--release` on its layout
-(`make signoff-b SIGNOFF_ARGS=--release`, about 6 hours 30 minutes). The
-pending lists are empty.
+Open: nothing. The pending lists are empty.
 
 ## Building
 
@@ -192,12 +192,11 @@ listed in [tools/README.rst](tools/README.rst).
 - Global routing leaves a few edges over the layer reserve (with free tracks),
   which detailed routing clears; the stage stops only on an edge with no free
   track.
-- A whole sign-off run is long: the release runs of release 1.0 took 6 hours 8
-  minutes (base, `signoff_6`) and 6 hours 33 minutes (revision B,
-  `signoff_b_2`), and the base's release run now 6 hours 32 minutes
-  (`signoff_7`), on a 15-core machine with nothing beside them, of which the
-  two slow-corner constraint audits, which go port by port over the 6,455
-  ports, took 3 hours 37 minutes to 4 hours 3 minutes. On a machine of the same
+- A whole sign-off run is long: the release runs of release 1.1 took 6 hours
+  32 minutes (base, `signoff_7`) and 6 hours 27 minutes (revision B,
+  `signoff_b_3`), on a 15-core machine with nothing beside them, of which the two slow-corner
+  constraint audits, which go port by port over the 6,455 ports, took
+  3 hours 54 minutes to 4 hours 5 minutes. On a machine of the same
   kind the audits of `record_base_2` and `record_b_2`, both runs side by side,
   took 2 hours 12 minutes. `make signoff`, which makes both whole runs, has not
   been timed whole. At 3 sign-off threads or fewer the two audits of a run go
