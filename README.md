@@ -201,5 +201,5 @@ listed in [tools/README.rst](tools/README.rst).
   took 2 hours 12 minutes. `make signoff`, which makes both whole runs, has not
   been timed whole. At 3 sign-off threads or fewer the two audits of a run go
   one after the other (`make signoff` uses 12).
-- CI took 11 minutes on a clean clone of acc48df with an empty HOME, on the
-  15-core machine of the record runs, beside a sign-off run of revision B.
+- CI took 25 minutes on a clean clone of 79987bd with an empty HOME, on the
+  15-core machine of the release runs, with nothing beside it.
